@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reading it through concrete cases: ordinary operation, limits and mode changes, and the timing, area and power budgets. A second reading of the plan added the cases S1 to S6. Each row gives the failing case, its severity, the fix now in the specification or the plan, and the test or run that covers it. Runs of the testbench are named by their plusargs (tb/tse_tb.sv). A row whose cover is still open says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The offset crossed only at packet start while coefficients crossed at once, so coefficients loaded after power-up were placed for offset 0 and the first packet at offset 5 had the wrong phase and no delay.
+     - high
+     - The offset is a tile register written through the same ordered queue as the coefficients. An offset write clears the chain's COEF_VALID.
+     - tb +test=offsets (offsets 5, 16 and 47 set after power-up, coefficients loaded, every lane checked against the model)
+   * - R2
+     - A coefficient write to a gated or resetting tile was lost while the AHB write ended OKAY.
+     - high
+     - A tile write opens the tile clock at least two cycles ahead and holds it four cycles after. Writes before TILES_READY get ERROR.
+     - tb +test=offsets (reload at a new offset after an idle gap, then one isolated chip), RTL assertion in tse_cfg_cdc that the tile clock enable is high at every write strobe, tb +test=ahb (writes before TILES_READY)
+   * - R3
+     - Insertion to the farthest DAC register (about 240 ps) plus clock to output and port buffer missed the 300 ps DAC budget by about 15 ps, and balancing the DAC row to the tiles added 120 ps more.
+     - high
+     - Insertion to the farthest DAC register budgeted at 220 ps at SS, the launch path in SLVT, the DAC row kept out of balancing against the tiles.
+     - open: the floorplan-stage trial of the spine and DAC row, sign-off timing of tse_top on dac*_data and flat timing are not yet run
+   * - R4
+     - A reset of one domain alone left the other half of each crossing in its old state, so the MAC FIFO replayed stale words and keystream words were sent twice.
+     - high
+     - Each domain sees the other's reset through a synchronizer and clears its half of every crossing. The packet is aborted, the keystream discarded, and both stream tready outputs are low until both domains are out of reset.
+     - tb +test=resets (each reset alone in mid-payload and mid-STS, at its minimum length and in each cycle of a transfer between clocks, then a packet checked against the model)
+   * - R5
+     - A power-down then power-up within a few nanoseconds saw a stale pwr_tx_good high and opened the clamps on a falling rail.
+     - high
+     - Four-phase handshake. OFF is reached only with pwr_tx_good seen low, power-up starts only from OFF, a timeout is flagged after 2048 cycles, and the clamps are set at once if pwr_tx_good falls while on.
+     - tb +test=power (PMIC model with a bounded response, down-then-up inside the bound, timeout, pwr_tx_good falling while on)
+   * - R6
+     - A two-stage synchronizer on hresetn held the slave in reset during the first address phase after reset, so a write was lost with OKAY.
+     - high
+     - hresetn, released synchronously to hclk, is used directly as the hclk domain's synchronous reset. Queued writes wait by wait states until the clk_tx domain is out of reset.
+     - tb +test=resets (a register written and read back in the first cycle after hresetn, a PWR write in the first cycle after tx_resetn)
+   * - R7
+     - The south band's VDD_AO came from bumps 110 um away over nine M9 straps, about 32 mV (4.6%) against the top's 1.8% share.
+     - high
+     - VDD_AO gets its own M9 straps across every tile at about 20 um pitch, joined by an M8 strap along the band.
+     - open: the sign-off drop check of tse_top with sources at the bump positions is not yet run
+   * - R8
+     - In shift, pwr_tx_req followed the shifted state and could drop VDD_TX, and entering shift from tiles_off opened the clamps onto floating outputs.
+     - medium
+     - pwr_tx_req is ORed with test_mode after its flop, and test_mode opens the clamps only while the raw pwr_tx_good is high. Scan is entered with the tiles powered.
+     - open: gate-level scan shift and the four-state passage from tiles_off to shift are not yet built
+   * - R9
+     - The bench could not see the broadcast register, so a port-to-port latency varied by up to three cycles, and the plan defined the latency two ways.
+     - medium
+     - The sequencer stamps the cycle of the first chip and of the ranging marker (TS_FIRST, TS_RMARKER). Latency is quoted at offset 0, the offset adds exactly off samples and each steering chip three cycles.
+     - tb +test=workload (FIGURE latency_cycles against TS_FIRST), tb +test=offsets (offsets 0, 5, 16 and 47)
+   * - R10
+     - 35,000 cells in 79 x 86 um were already 67%, and scan, hold, clock and tap cells would take the tile to 70 to 76%.
+     - medium
+     - The tile is sized at the first synthesis from its placed area with scan flops, plus 4% for hold, clock and tap cells, at 68%, and the die derived again.
+     - tile placement at full size, read by the floorplan check in CI
+   * - R11
+     - All 139 signal pins of an SRAM lie on one 42 um edge, so in one row of four only two pin edges could face logic, and the row sat on the trunk's landing.
+     - medium
+     - Two mirrored pairs (MY, a column of STS buffer logic, R0), one on each side of the centre.
+     - floorplan check in CI (orientation, pin edge facing logic, nothing in the halos)
+   * - R12
+     - A packet started while a chain with a 31-chip delay still sent the previous one, and the new delay dropped or repeated 31 chips.
+     - medium
+     - A new START is accepted only after the previous packet has drained from every chain (48 chip periods after its last chip).
+     - tb +test=packets (back-to-back packets changing delays between 31 and 0, every chain checked)
+   * - S1
+     - A tx_resetn pulse with the tiles on dropped pwr_tx_req without the power-down sequence, then raised it again and took the old pwr_tx_good high as the answer, and the status still called the lost coefficients valid.
+     - high
+     - The power controller resets into DOWN, with pwr_tx_req low until pwr_tx_good is seen low, and powers up only on a new PWR write. TILES_READY and COEF_VALID are cleared when the tiles go down or are reset, and by either reset.
+     - tb +test=power (tx_resetn with the tiles on)
+   * - S2
+     - After tx_resetn the MAC, which is not reset, held word 12 of an aborted packet valid, and the empty FIFO took it as the next packet's header.
+     - high
+     - Each stream keeps an in-packet flag in hclk that tx_resetn does not clear. After a reset the rest of the packet is discarded up to its tlast.
+     - tb +test=resets (tx_resetn in mid-payload with the MAC driver holding its word)
+   * - S3
+     - A queued start and a power-down could both act when the transmitter became idle, so a packet used its streams while the clamps closed.
+     - medium
+     - Start and power commands travel through one ordered queue. A power-down waits for the running packet to drain, and a start behind a power-down is refused with REFUSED and uses no stream data.
+     - tb +test=power (START queued behind a power-down)
+   * - S4
+     - A packet could start with part of its keystream and read the previous packet's words again, and a MAC underrun had no defined outcome.
+     - high
+     - START needs a complete keystream of exactly the packet's length, and the buffer empties as it is used. A MAC underrun sends zero chips to the end of the data, sets MAC_UNDERRUN and discards the packet's words through tlast.
+     - tb +test=sts (a second packet with a new keystream), tb +test=streams (underrun, tlast early and missing)
+   * - S5
+     - The asynchronous assertion of tx_resetn could reach a DAC row's gate-enable flop a cycle before the distant DAC registers, closing their clock before they were cleared.
+     - medium
+     - The reset synchronizer's output is registered once more on the ungated clk_tx, so assertion is synchronous too, and every root clock gate is held open while its domain is in reset.
+     - tb +test=resets (DAC lanes zero after tx_resetn in mid-packet); the path is timed as an ordinary clk_tx path
+   * - S6
+     - An offset write during a packet changed the live tile offset while the coefficients were still placed for the old one.
+     - medium
+     - OFFSET and COEF writes get ERROR from an accepted START until the packet has drained, and the START travels through the same queue as the writes.
+     - tb +test=ahb (OFFSET and COEF writes during a packet refused, waveform unchanged)

@@ -1,0 +1,198 @@
+Augershell-TSE plan
+===================
+
+Augershell-TSE is the transmit symbol engine of an eight-chain UWB direct-RF transmitter on ASAP7. It builds one packet at a time as ternary chips at 499.2 Mchip/s, delays the chip stream separately for each chain by whole chips, and shapes every chain's chips into 16 samples of 14 bits per clk_tx cycle for that chain's 23.96 GS/s DAC. The always-on top (tse_top) holds the packet logic and the keystream SRAMs. Eight copies of one hardened tile (tse_tile) hold the FIR filters on a supply that the PMIC switches off between ranging sessions. The sign-off corner is SS, 0.63 V, 100 C, with FF for hold. The ports and registers are specified in the interface specification.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - supply
+     - layers
+   * - top
+     - tse_top
+     - 1
+     - VDD_AO, VSS
+     - signals M1 to M7, supplies M8 and M9
+   * - tile
+     - tse_tile
+     - u_tile0 to u_tile7, chain order west to east
+     - VDD_TX, VSS
+     - M1 to M6, supply pins on M6
+   * - SRAM
+     - fakeram_256x64 in tse_sram_256x64
+     - u_sts_ram0 to u_sts_ram3, in the top
+     - VDD_AO, VSS
+     - macro
+
+The tile is one hardened block placed eight times with no parameter override. Its size is set by FIR_SPAN in tse_pkg (the FIR span in chips, accepted range 4 to 7). fakeram_256x64 has a typical Liberty view only, so every figure that depends on its timing or power is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - clk_tx
+     - clk_tx, south edge centre
+     - 667.735 ps (1.4976 GHz)
+     - 20.03 ps
+     - 8 ps
+   * - hclk
+     - hclk, north edge
+     - 2.5 ns (400 MHz)
+     - 75 ps
+     - 8 ps
+   * - shift
+     - clk_tx and hclk in mode shift
+     - 10 ns (100 MHz)
+     - 300 ps
+     - 8 ps
+
+The setup uncertainty is 3% of each period. clk_tx and hclk are asynchronous. The chip rate is an enable that is high in every third clk_tx cycle, so there is no divided clock. Every crossing uses a two-flop synchronizer (tse_sync), a Gray-coded asynchronous FIFO (tse_async_fifo) or held data qualified by a synchronized toggle or FIFO word, and is bounded by set_max_delay -ignore_clock_latency with set_false_path -hold.
+
+hresetn is released synchronously to hclk and is used directly as the hclk domain's synchronous reset, because a synchronizer would make the slave miss the first address phase after reset. tx_resetn is asserted asynchronously and released through tse_reset_sync, whose output is registered once more on the ungated clk_tx so that the domain reset asserts synchronously at every register. All other flops use a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. The tiles are reset by tile_rst_n from the power controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - func
+     - clk_tx, hclk
+     - scan_en 0, test_mode 0
+   * - tiles_off
+     - clk_tx, hclk
+     - scan_en 0, test_mode 0, clamps set
+   * - shift
+     - both clock ports at 10 ns
+     - scan_en 1, test_mode 1
+
+The tile has modes func and shift.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - tse_ahb_regs
+     - hclk
+     - AHB-Lite slave, registers, response rules, interrupt
+   * - tse_cfg_cdc
+     - both
+     - ordered command queue (PWR, OFFSET, COEF, START) into clk_tx and its executor, configuration capture at start, cycle counter and chip strobe, events and timestamps back to hclk
+   * - tse_mac_fifo
+     - both
+     - MAC stream into clk_tx through an asynchronous FIFO, in-packet discard after a reset
+   * - tse_sts_buffer
+     - hclk
+     - keystream into the four SRAMs, prefetch into an asynchronous FIFO to clk_tx
+   * - tse_sequencer
+     - clk_tx
+     - packet framing, chip stream, drain, timestamps, MAC underrun and length handling
+   * - tse_preamble
+     - clk_tx
+     - ternary code of length 31, 91 or 127 spread to the PRF, SFD symbols
+   * - tse_bpm_mapper
+     - clk_tx
+     - BPM-BPSK burst position and polarity, hopping LFSR
+   * - tse_sts_assembler
+     - clk_tx
+     - STS pulses, one keystream bit per pulse, up to four segments
+   * - tse_steer
+     - clk_tx
+     - chip history, per-chain delays of 0 to 31 chips, one broadcast register per chain
+   * - tse_power_ctrl
+     - clk_tx
+     - tile power sequence, isolation enable, tile clock enables and reset, PMIC handshake
+   * - tse_iso_clamp
+     - clk_tx
+     - AND clamp on every tile output, then the DAC output register
+
+The wrappers tse_clock_gate (ICGx1), tse_sync, tse_reset_sync and tse_sram_256x64 stand in front of every clock gate, synchronizer and SRAM.
+
+Tile and FIR
+------------
+
+Lane l of cycle k of a chip period emits sample t = 16k + l. With offset off, sample t belongs to the newest chip when t is at least off and to the one before otherwise, so the chip window holds FIR_SPAN + 1 chips and each lane selects, for each tap, one of two adjacent window positions. The window register is copied once for each group of four lanes because every window bit fans out to all 16 lanes and every tap.
+
+A coefficient for phase p and tap j is stored at lane (p + off) mod 16, slot ((p + off) mod 48) div 16, using the offset register at the time of the write. Lane l then needs only its own 3 x FIR_SPAN coefficients (216 at span 6), held in flops behind one clock gate per coefficient. Each term is plus, minus or zero of its coefficient, the terms are added in a carry-save tree and the exact sum is saturated to 14 bits. No rounding is needed because every term is a whole coefficient.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - cycle
+   * - top
+     - broadcast register in tse_steer
+     - 0
+   * - tile
+     - input register
+     - 1
+   * - tile
+     - chip window copies and lane selects
+     - 2
+   * - tile
+     - terms
+     - 3
+   * - tile
+     - carry-save partial sums
+     - 4
+   * - tile
+     - final sum, saturation, output register
+     - 5
+   * - top
+     - clamp and DAC output register
+     - 6
+
+The chip-to-DAC latency from the broadcast register to the DAC port is 6 cycles at offset 0 for every span, chain and packet, against the limit of 9. The offset adds exactly off samples and each chip of steering delay adds 3 cycles ahead of the broadcast register.
+
+Power intent
+------------
+
+VDD_AO supplies the top and VDD_TX the eight tiles, each tile its own partition with its own grid, all on one PMIC rail, with a common VSS. Both rails are at the same voltage, so no level shifters are needed. The clamps are AND gates in tse_iso_clamp, in the always-on south band, on every tile output including the scan outputs. The power sequence, its response bound and the test-mode rules are given in the interface specification.
+
+Idle power is cut by clock gates at each tile's clock entry (in the top, beside the tile's clock pin), on the top's root branches (each chain's DAC register row, the packet logic, the STS buffer and the SRAM clocks) and on every coefficient bank. After a packet every chain runs until its window and pipeline hold zeros, then its tile clock and DAC row are gated. The tile clock also runs during tile reset and around every offset or coefficient write.
+
+Floorplan
+---------
+
+The die outline follows from the tile. At the plan's estimate of 35,000 cells of about 0.13 um2 a tile holds 4,550 um2 of cells, which at 68% needs 6,690 um2, or about 79 x 86 um. Eight tiles with seven 10 um channels span 8 x 79 + 7 x 10 = 702 um, and with 2 um margins the die is about 706 um wide. Its height is the tile's 86 um, the 5 um south band, the 48 um north strip and 2 um of margins, about 141 um, which gives 5.0 to 1.
+
+- Tiles stand in one row along the south edge. The 16 lanes are columns in lane order, west to east, each above its 14 output pins. Inputs are on the north edge, outputs on the south edge, and the clock pin at the south edge centre, all on M5.
+- The south band holds the tile clock gates, the clamps, the DAC output registers and the clk_tx spine. DAC pins sit directly under their lanes, 224 pins in 79 um at a pitch of about 0.35 um (seven M5 tracks).
+- The north strip holds the ports and the landing of the clk_tx trunk at its centre, the hclk logic, the packet logic, and each chain's broadcast register above its tile. The SRAMs (16.72 x 42 um, all pins on M4 along one 42 um edge) stand as two mirrored pairs, one on each side of the centre (MY, a column of STS buffer logic, R0), so that every pin edge faces STS buffer logic and the centre stays free for the trunk and the port registers. The strip's 48 um is the SRAM's 42 um plus room for a routing channel.
+- The channels carry top-level buffers and routing only. The channel between u_tile3 and u_tile4 carries the clk_tx trunk from the south centre to the north strip.
+
+Power grid
+----------
+
+Bumps are at 50 um pitch. Rows over the tiles carry VDD_TX and VSS, and rows over the north strip carry VDD_AO and VSS. The tile's grid uses M1 and M2 rails with M5 and M6 straps over the adder trees, and its supply pins are its M6 straps. The top adds M7, M8 and M9 straps and feeds the tiles over their M6 straps. The south band's VDD_AO comes from the north strip's bumps about 110 um away, so VDD_AO has its own M9 straps across every tile at about 20 um pitch, interleaved with VDD_TX and VSS and joined by an M8 strap along the band.
+
+The static drop limit of 3% at 1.25 times the workload's power is 2.4% at the workload's power. It is shared as 0.6% inside the tile and 1.8% at the top, on every supply net, because the drops of the two levels add. SRAM power counts 2 mW for each accessed SRAM.
+
+Clock tree
+----------
+
+clk_tx enters at the south centre and runs east and west along the south band as a spine on the upper layers, and up the centre channel to the north strip. The DAC output budget counts from the clk_tx pin: 667.7 ps less 20.0 ps of uncertainty and 300 ps of output delay leaves 347.7 ps, about 331 ps after the 5% derate, for insertion, clock to output and the port buffer. With about 73 ps of clock to output and 33 ps for the port buffer, the insertion from the pin to the farthest DAC register's clock pin is budgeted at 220 ps at SS. The DAC row therefore takes its branches from the spine at their earliest point, with one gate and one leaf level, in SLVT, and its registers lie within 5% of the period of their mean arrival. The DAC row is not balanced against the tiles. The tile's tree, about 120 ps deep, starts at the tile clock gates on the same spine, so the tile-to-DAC path runs with its capture about 150 ps ahead of its launch, which the short path absorbs. The north strip is balanced to the tiles' latency from their views, so the broadcast-to-tile path sees little skew. hclk enters at the north and serves the north strip only.
+
+Test
+----
+
+Every functional flop is a scan flop (SDFH, which inverts), the power controller's too. Chains of at most about 2,000 flops stay within one clock domain and one supply. Each tile has four chains on its own scan ports, brought to the top's scan ports through the clamps. No chain ends on a synchronizer's first stage. The reset synchronizers and the SRAMs are outside the chains, and test_mode bypasses the reset synchronizers.

@@ -111,7 +111,7 @@ Chips and timing
 
 A chip has three values: zero, +1 or -1. It is carried as a pulse flag and a polarity. The chip period is three clk_tx cycles. While a packet runs, chip i of the packet enters the broadcast registers of every chain with steering delay 0 in cycle TS_FIRST + 3i, where TS_FIRST is the transmit timestamp of the packet (see Timestamps). A chain with steering delay d (0 to 31 chips) takes each chip 3d cycles later.
 
-Each chain shapes its chips with a polyphase FIR of FIR_SPAN taps at 48 samples per chip. FIR_SPAN is 6. Let h_c[p][j] be the coefficient of chain c for phase p (0 to 47) and tap j (0 to FIR_SPAN-1), off_c the chain's offset (0 to 47 samples) and v(i) the value of chip i (0 before the packet and after its last chip). The sample of chain c at sample time t (0 to 47) of chip period i is
+Each chain shapes its chips with a polyphase FIR of FIR_SPAN taps at 48 samples per chip. FIR_SPAN is 7. Let h_c[p][j] be the coefficient of chain c for phase p (0 to 47) and tap j (0 to FIR_SPAN-1), off_c the chain's offset (0 to 47 samples) and v(i) the value of chip i (0 before the packet and after its last chip). The sample of chain c at sample time t (0 to 47) of chip period i is
 
     y = sat( sum over j of h_c[p][j] * v(m - j) )
 

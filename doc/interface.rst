@@ -308,20 +308,20 @@ Starting a packet
 
 A write of START with GO at 1 is accepted (OKAY) only when all of these hold in its address phase: TX_UP is 1, TILES_READY is 1, BUSY is 0, and, when STS.SEGMENTS is not 0, KS_COMPLETE is 1 and KS_WORDS equals STS.SEGMENTS x (STS.LENGTH + 1). Otherwise it gets an ERROR response and changes nothing. A tlast that is accepted in the same cycle as the address phase is not yet counted. An accepted START sets BUSY and enters the command queue behind every earlier queued write.
 
-When START reaches the head of the queue with the tiles ready, the packet begins. The clk_tx domain takes the locked registers, the tile clocks and DAC rows of every chain open, and the first chip enters the broadcast registers at least four cycles later. If the tiles are not ready at that point (a power-down was queued ahead of it), the START is dropped, REFUSED is set, BUSY falls, and no stream data is used.
+When START reaches the head of the queue with the tiles ready, the packet begins. The clk_tx domain takes the locked registers, the tile clocks and DAC rows of every chain open, and the first chip enters the broadcast registers 5 to 7 cycles later. If the tiles are not ready at that point (a power-down was queued ahead of it), the START is dropped, REFUSED is set, BUSY falls, and no stream data is used.
 
-A packet drains 48 chip periods after its last chip, when every chain has sent the last sample that depends on it. DONE is then set and BUSY falls, and the tile clocks and DAC rows are gated again. A new START is accepted only after that, so a change of steering delays or offsets between packets drops and repeats no chip.
+A packet of N chips drains in cycle TS_FIRST + 3(N - 1) + 144, 48 chip periods after its last chip, when every chain has sent the last sample that depends on it. DONE is then set and BUSY falls, and the tile clocks and DAC rows are gated again. A new START is accepted only after that, so a change of steering delays or offsets between packets drops and repeats no chip.
 
 MAC stream
 ----------
 
-A packet with DATA.SYMBOLS = N uses W = ceil(N / 16) words of the MAC stream, the last with mac_tlast. The MAC may send a packet's words before its START. Each word must be in the device when its first symbol begins.
+A packet with DATA.SYMBOLS = N uses W = ceil(N / 16) words of the MAC stream, the last with mac_tlast. The MAC may send a packet's words before its START. A word is taken in cycle TS_FIRST + 3i - 3, where chip i is the first chip of its first symbol, and must have reached the clk_tx side of the MAC FIFO by then. A word accepted at the port at least 16 clk_tx cycles earlier always has.
 
 - Underrun: if a word is missing when its first symbol begins, that symbol and every later data symbol of the packet are sent as zero chips, MAC_UNDERRUN is set, and the packet's remaining words are discarded up to and including the next word with mac_tlast.
 - tlast early: if a word with mac_tlast comes before word W - 1, the packet's later data symbols are zero chips and MAC_LENGTH is set.
 - tlast missing: if word W - 1 has no mac_tlast, MAC_LENGTH is set and words are discarded up to and including the next word with mac_tlast.
 
-Discarding goes on after the packet ends, so the words of the next packet are taken only after that tlast.
+A word that is taken is sent for its own symbols even when it brings an error. Discarding goes on after the packet ends, so the words of the next packet are taken only after that tlast. There is one discard state, so an underrun while the previous packet's words are still being discarded ends at the first tlast that follows.
 
 STS keystream
 -------------

@@ -1,0 +1,2 @@
+source flow/scan_replace.tcl
+source flow/tse_tile/lanes.tcl

@@ -1,0 +1,2 @@
+source flow/tse_top/macros.tcl
+source flow/tse_top/pins.tcl

@@ -1,0 +1,57 @@
+add_global_connection -net VDD_AO -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_TX -inst_pattern {u_tile[0-7]} -pin_pattern {^VDD_TX$} -power
+global_connect
+
+# VDD_AO feeds the top's cells and SRAMs, VDD_TX only the tiles' own grids
+set_voltage_domain -name CORE -power VDD_AO -ground VSS -secondary_power VDD_TX
+
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / $microns}]
+set tile_box [[$block findInst u_tile0] getBBox]
+set tile_bottom [expr {[$tile_box yMin] / $microns}]
+set tile_top [expr {[$tile_box yMax] / $microns}]
+set strip_height [expr {[$core yMax] / $microns - $tile_top}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# rails and lower straps of the north strip, the channels and the south band
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AO VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_AO VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0 -nets {VDD_AO VSS}
+
+# M8: one VDD_AO strap along the south band, VDD_TX and VSS over the tiles,
+# VDD_AO and VSS over the north strip
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 20 -number_of_straps 1 -nets {VDD_AO} \
+  -offset [expr {($tile_bottom - $core_bottom) / 2 - 0.8}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -nets {VDD_TX VSS} \
+  -offset [expr {$tile_bottom - $core_bottom + 2.0}] \
+  -number_of_straps [expr {2 * int(($tile_top - $tile_bottom - 3.0) / 11.2)}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -nets {VDD_AO VSS} \
+  -offset [expr {$tile_top - $core_bottom + 2.0}] \
+  -number_of_straps [expr {2 * int(($strip_height - 2.0) / 11.2)}]
+
+# M9 across the whole die: VDD_AO every 20 um for the band, between VDD_TX and VSS
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 20 -offset 2.0 -nets {VDD_TX VDD_AO VSS}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default M6-M7 and M8-M9 via arrays break the cut spacing rules
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: M7 straps on their M6 supply pins
+define_pdn_grid -name tiles -macro -cells tse_tile -voltage_domains CORE -halo 0
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -nets {VDD_TX VSS}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
+
+# SRAMs: their M4 supply pins meet the core's M5 straps
+define_pdn_grid -name memories -macro -cells fakeram_256x64 -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid memories -layers {M4 M5}

@@ -131,7 +131,7 @@ Tile and FIR
 
 Lane l of cycle k of a chip period emits sample t = 16k + l. With offset off, sample t belongs to the newest chip when t is at least off and to the one before otherwise, so the chip window holds FIR_SPAN + 1 chips and each lane selects, for each tap, one of two adjacent window positions. The window register is copied once for each group of four lanes because every window bit fans out to all 16 lanes and every tap.
 
-A coefficient for phase p and tap j is stored at lane (p + off) mod 16, slot ((p + off) mod 48) div 16, using the offset register at the time of the write. Lane l then needs only its own 3 x FIR_SPAN coefficients (216 at span 6), held in flops behind one clock gate per coefficient. Each term is plus, minus or zero of its coefficient, the terms are added in a carry-save tree and the exact sum is saturated to 14 bits. No rounding is needed because every term is a whole coefficient.
+A coefficient for phase p and tap j is stored at lane (p + off) mod 16, slot ((p + off) mod 48) div 16, using the offset register at the time of the write. Lane l then needs only its own 3 x FIR_SPAN coefficients (216 at span 6), held in flops behind one clock gate for the lane's bank, with a load enable for each coefficient. The bank's gate opens only for a write to that lane, and writes happen only between packets. Each term is plus, minus or zero of its coefficient, the terms are added in a carry-save tree and the exact sum is saturated to 14 bits. No rounding is needed because every term is a whole coefficient.
 
 .. list-table::
    :header-rows: 1

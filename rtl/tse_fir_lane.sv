@@ -28,7 +28,21 @@ module tse_fir_lane import tse_pkg::*; (
   logic [SUM_BITS-SAMPLE_BITS:0] total_top;
   logic overflow;
 
-  // coefficient banks and terms
+  // coefficient bank
+  // One gate serves the lane's whole bank and each word has a load enable.
+  // A gate for every word gave 2,688 clocks per top, which made the testbench
+  // about twenty times slower, while the coefficients are written only
+  // between packets either way.
+  logic bank_clk;
+
+  tse_clock_gate u_bank_gate (
+    .clk(clk),
+    .enable(write_lane),
+    .test_enable(scan_en),
+    .gated_clk(bank_clk)
+  );
+
+  // terms
   for (genvar tap = 0; tap < FIR_SPAN; tap++) begin : g_tap
     logic [NUM_SLOTS-1:0][COEF_BITS-1:0] masked;
     logic [COEF_BITS-1:0] selected;
@@ -36,18 +50,12 @@ module tse_fir_lane import tse_pkg::*; (
     logic chip_negative;
 
     for (genvar slot = 0; slot < NUM_SLOTS; slot++) begin : g_slot
-      logic bank_clk;
       logic [COEF_BITS-1:0] coefficient;
 
-      tse_clock_gate u_bank_gate (
-        .clk(clk),
-        .enable(write_lane & write_slot[slot] & write_tap[tap]),
-        .test_enable(scan_en),
-        .gated_clk(bank_clk)
-      );
-
       always_ff @(posedge bank_clk) begin
-        coefficient <= write_data;
+        if (write_slot[slot] && write_tap[tap]) begin
+          coefficient <= write_data;
+        end
       end
 
       assign masked[slot] = coefficient & {COEF_BITS{slot_select[slot]}};

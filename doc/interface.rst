@@ -226,7 +226,7 @@ STS.SEGMENTS above 4 act as 4. Every other address gets an ERROR response, and s
 
 Locked registers can be written only while STATUS.BUSY is 0. A write while BUSY is 1 gets an ERROR response and changes nothing. The packet takes their values when it starts, so they can be prepared for the next packet once BUSY has fallen.
 
-Queued writes (PWR, OFFSET, COEF and START) travel to the clk_tx domain through one command queue of eight entries, which executes them in the order written. A queued write whose queue is full, or that is made while STATUS.TX_UP is 0, is held with wait states until it can enter the queue. OFFSET and COEF writes are refused with ERROR while STATUS.TILES_READY is 0 or STATUS.BUSY is 1, and so is an OFFSET value above 47 or a COEF address with p above 47 or j of FIR_SPAN or more. A refused write changes nothing. Reads of OFFSET return the last accepted value.
+Queued writes (PWR, OFFSET, COEF and START) travel to the clk_tx domain through one command queue of eight entries, which executes them in the order written. A queued write always takes one wait state, in which its write data is taken, and more while the queue is full or STATUS.TX_UP is 0. It then ends with OKAY, or with ERROR for an OFFSET value above 47 or a refused START. OFFSET and COEF writes are refused with an immediate ERROR while STATUS.TILES_READY is 0 or STATUS.BUSY is 1, and so is a COEF address with p above 47 or j of FIR_SPAN or more. A refused write changes nothing. Reads of OFFSET return the last accepted value, and reads of a valid COEF address return zero. BUSY counts as 1 in an address phase that overlaps the last data-phase cycle of an accepted START, so a locked, OFFSET, COEF or START write directly behind it gets ERROR. A write of START with GO at 0 ends OKAY and does nothing. CODE7 bits [31:30] are stored and read back, although chip 127 is never used.
 
 STATUS
 ~~~~~~
@@ -259,7 +259,7 @@ STATUS
      - KS_WORDS
      - keystream words held, 0 to 1024
 
-COEF_VALID counts accepted COEF writes, so firmware writes each coefficient once. It is cleared for chain c by an accepted write to OFFSETc, and for every chain when TILES_READY falls, when the tiles enter reset, and by either reset.
+COEF_VALID counts accepted COEF writes, saturating at 48 x FIR_SPAN, so firmware writes each coefficient once. It is cleared for chain c by an accepted write to OFFSETc, and for every chain when TILES_READY falls, when the tiles enter reset, and by either reset.
 
 IRQ_STATUS
 ~~~~~~~~~~
@@ -308,7 +308,7 @@ Starting a packet
 
 A write of START with GO at 1 is accepted (OKAY) only when all of these hold in its address phase: TX_UP is 1, TILES_READY is 1, BUSY is 0, and, when STS.SEGMENTS is not 0, KS_COMPLETE is 1 and KS_WORDS equals STS.SEGMENTS x (STS.LENGTH + 1). Otherwise it gets an ERROR response and changes nothing. A tlast that is accepted in the same cycle as the address phase is not yet counted. An accepted START sets BUSY and enters the command queue behind every earlier queued write.
 
-When START reaches the head of the queue with the tiles ready, the packet begins. The clk_tx domain takes the locked registers, the tile clocks and DAC rows of every chain open, and the first chip enters the broadcast registers 5 to 7 cycles later. If the tiles are not ready at that point (a power-down was queued ahead of it), the START is dropped, REFUSED is set, BUSY falls, and no stream data is used.
+When START reaches the head of the queue with the tiles ready, the packet begins. The clk_tx domain takes the locked registers, the tile clocks and DAC rows of every chain open, and the first chip enters the broadcast registers 9 or 10 cycles after START reached the head. A START at the head waits while a packet, or the drain after an aborted packet, is still active. If the tiles are not ready at that point (a power-down was queued ahead of it), the START is dropped, REFUSED is set, BUSY falls, and no stream data is used.
 
 A packet of N chips drains in cycle TS_FIRST + 3(N - 1) + 144, 48 chip periods after its last chip, when every chain has sent the last sample that depends on it. DONE is then set and BUSY falls, and the tile clocks and DAC rows are gated again. A new START is accepted only after that, so a change of steering delays or offsets between packets drops and repeats no chip.
 
@@ -326,9 +326,9 @@ A word that is taken is sent for its own symbols even when it brings an error. D
 STS keystream
 -------------
 
-The keystream buffer holds one packet's keystream, up to 1024 words of 64 bits in four SRAMs. It takes words only while it is empty or filling: word a goes to SRAM a div 256, row a mod 256, and sts_tlast marks the keystream complete (KS_COMPLETE). sts_tready is low from then until the keystream has been used. A keystream that runs past 1024 words is discarded up to and including its tlast, and STS_OVERFLOW is set.
+The keystream buffer holds one packet's keystream, up to 1024 words of 64 bits in four SRAMs. It takes words only while it is empty or filling: word a goes to SRAM a div 256, row a mod 256, and sts_tlast marks the keystream complete (KS_COMPLETE). sts_tready is low from then until the keystream has been used. A keystream that runs past 1024 words is discarded: STS_OVERFLOW is set and KS_WORDS falls to zero when the 1025th word is accepted, and that word and the rest up to and including tlast are accepted with sts_tready high and dropped. Words discarded after a reset are also accepted with tready high.
 
-A packet with STS segments uses the whole stored keystream. Once the last word has been read out to the clk_tx domain, the buffer is empty again (KS_WORDS 0, KS_COMPLETE 0) and takes the next keystream, which may therefore arrive during the packet. No keystream word is ever sent twice, because a START needs a complete keystream of exactly the packet's length and the buffer is emptied by its use. A packet without STS leaves the keystream in place.
+A packet with STS segments uses the whole stored keystream. KS_WORDS and KS_COMPLETE keep their values while it is read out. Once the last word has entered the prefetch FIFO to the clk_tx domain, the buffer is empty again (KS_WORDS 0, KS_COMPLETE 0) and takes the next keystream, which may therefore arrive during the packet. No keystream word is ever sent twice, because a START needs a complete keystream of exactly the packet's length and the buffer is emptied by its use. A packet without STS leaves the keystream in place.
 
 Power sequence
 --------------
@@ -381,9 +381,9 @@ The power controller in the clk_tx domain follows PWR.ON as it arrives through t
      - asserted
      - pwr_tx_good low: to OFF
 
-TILES_READY is high in ON only. If pwr_tx_good falls in ON, the clamps are set in the same cycle as the synchronized level falls, PWR_LOST is set, and the controller goes to DOWN. The PMIC's response bound is 2048 clk_tx cycles in each direction. If pwr_tx_good has not reached the requested level by then in UP or DOWN, PWR_TIMEOUT is set and the controller keeps waiting. An OFF command while a packet runs waits until the packet has drained. A START behind an OFF command is refused as described above, so a start and a power-down never act in the same cycle: whichever was written first is served first.
+TILES_READY is high in ON only. If pwr_tx_good falls in RESET, RELEASE or ON, the clamps are set in the same cycle as the synchronized level falls, PWR_LOST is set, and the controller goes to DOWN. It then rests in OFF until a new PWR write, although PWR.ON still reads 1. The PMIC's response bound is 2048 clk_tx cycles in each direction. If pwr_tx_good has not reached the requested level by then in UP or DOWN, PWR_TIMEOUT is set once, 2051 cycles after pwr_tx_req changed (the bound and three cycles for the synchronizer), and the controller keeps waiting. A PWR write sets the requested level. An ON request during DOWN is served once OFF is reached, and an OFF request during RESET or RELEASE is served once ON is reached. PWR_READY and PWR_OFF are set at every entry to ON and OFF, the first OFF after tx_resetn included. An OFF command while a packet runs waits until the packet has drained. A START behind an OFF command is refused as described above, so a start and a power-down never act in the same cycle: whichever was written first is served first.
 
-A tile clock also runs for every OFFSET or COEF write to its chain, from at least two cycles before the write reaches the tile until at least four cycles after it.
+A tile clock also runs for every OFFSET or COEF write to its chain, from two cycles before the write reaches the tile until five cycles after it. Writes to one chain reach it every second cycle, and a write to another chain follows three cycles later. A write that reaches the clk_tx domain while the controller is not in ON is dropped.
 
 Resets
 ------
@@ -406,8 +406,8 @@ Resets
 
 Both clocks must run during either reset. Each domain sees the other's reset through a synchronizer and clears its half of every crossing with it, so a reset of one domain alone also empties the command queue, the MAC FIFO and the keystream buffer and aborts any packet. The effects of a reset of one domain alone:
 
-- The packet is aborted. Every DAC lane reads zero from at most 8 clk_tx cycles after the reset is asserted until the next packet's samples, and DONE is not set for it.
-- mac_tready and sts_tready are low while either domain is in reset, as seen in the hclk domain, and no AHB queued write enters the queue then.
+- The packet is aborted. Every DAC lane reads zero from at most 8 clk_tx cycles after the reset is asserted until the next packet's samples, and DONE is not set for it. Events that happen while hresetn is asserted are lost.
+- mac_tready and sts_tready are low while either domain is in reset, as seen in the hclk domain, and no AHB queued write enters the queue then. They fall in the first cycle of hresetn, but only 2 or 3 hclk cycles after tx_resetn is asserted. Words accepted in that window belong to the aborted packet and are lost with it. TX_UP and the tready outputs rise 2 or 3 hclk cycles after the clk_tx domain leaves reset.
 - tx_resetn clears BUSY, KS_WORDS, KS_COMPLETE, TILES_READY and COEF_VALID, and sets TX_RESET. The power controller starts in DOWN with pwr_tx_req low, waits for pwr_tx_good to fall and then rests in OFF. It powers up again only on a new PWR write, and the offsets and coefficients must then be written again.
 - If a stream packet was being taken when either reset came, the rest of that packet is discarded after the reset, up to and including its tlast, before a new packet is taken. This in-packet state of each stream is kept through tx_resetn and cleared only by hresetn.
 - hresetn leaves the tiles powered and the power controller in its state, and clears COEF_VALID although the tiles keep their coefficients.

@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - A coefficient write to a gated or resetting tile was lost while the AHB write ended OKAY.
      - high
      - A tile write opens the tile clock at least two cycles ahead and holds it four cycles after. Writes before TILES_READY get ERROR.
-     - tb +test=offsets (reload at a new offset after an idle gap, then one isolated chip), RTL assertion in tse_cfg_cdc that the tile clock enable is high at every write strobe, tb +test=ahb (writes before TILES_READY)
+     - tb +test=offsets (reload at a new offset after an idle gap, then one isolated chip), the RTL assertion in tse_top that the tile clock enable is high at every write strobe and for four cycles after it, tb +test=sweep (hresetn swept over a queued COEF write), tb +test=ahb (writes before TILES_READY)
    * - R3
      - Insertion to the farthest DAC register (about 240 ps) plus clock to output and port buffer missed the 300 ps DAC budget by about 15 ps, and balancing the DAC row to the tiles added 120 ps more.
      - high
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - A two-stage synchronizer on hresetn held the slave in reset during the first address phase after reset, so a write was lost with OKAY.
      - high
      - hresetn, released synchronously to hclk, is used directly as the hclk domain's synchronous reset. Queued writes wait by wait states until the clk_tx domain is out of reset.
-     - tb +test=resets (a register written and read back in the first cycle after hresetn, a PWR write in the first cycle after tx_resetn)
+     - tb +test=ahb (a register written and read back in the first cycle after hresetn, a PWR write in the first cycle after tx_resetn)
    * - R7
      - The south band's VDD_AO came from bumps 110 um away over nine M9 straps, about 32 mV (4.6%) against the top's 1.8% share.
      - high
@@ -101,4 +101,4 @@ The plan was reviewed against the requirements before any design work, by readin
      - An offset write during a packet changed the live tile offset while the coefficients were still placed for the old one.
      - medium
      - OFFSET and COEF writes get ERROR from an accepted START until the packet has drained, and the START travels through the same queue as the writes.
-     - tb +test=ahb (OFFSET and COEF writes during a packet refused, waveform unchanged)
+     - tb +test=packets (OFFSET and COEF writes during a packet refused, waveform unchanged)

@@ -184,11 +184,13 @@ module tse_cfg_cdc import tse_pkg::*; (
   end
 
   // tile clock, opened two cycles ahead of a write and held four after it
+  // Only tx_rst_n clears the hold, so that a write already sent to a tile
+  // keeps its clock through an hresetn that comes right behind it.
   for (genvar c = 0; c < NUM_CHAINS; c++) begin : g_tile_clock
     assign tile_wanted[c] = (held_tile && tiles_ready && held_chain == 3'(c)) || tile_hold[c] != 3'd0;
 
     always_ff @(posedge clk_tx) begin
-      if (!crossing_rst_n) begin
+      if (!tx_rst_n) begin
         tile_clock_request[c] <= 1'b0;
         tile_open_age[c] <= 2'd0;
         tile_hold[c] <= 3'd0;

@@ -1,0 +1,49 @@
+BENCH_DIR := build/bench
+BENCH_BINARY := $(BENCH_DIR)/obj/Vtse_tb
+BENCH_RTL := rtl/tse_pkg.sv $(filter-out rtl/tse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODEL := model/tse_model.sv
+BENCH_SOURCES := tb/tse_bench_pkg.sv tb/tse_ahb_master.sv tb/tse_stream_source.sv tb/tse_pmic.sv \
+	tb/tse_dac_scoreboard.sv tb/tse_tb.sv
+
+# scratch copies of the cell models in the build folder serve until tb/models has them
+BENCH_CELLS := $(firstword $(wildcard tb/models/icg_cell.sv) $(BENCH_DIR)/models/icg_cell.sv) \
+	$(firstword $(wildcard tb/models/fakeram_256x64.sv) $(BENCH_DIR)/models/fakeram_256x64.sv)
+
+BENCH_RUNS := test=workload test=idle test=preamble test=sts test=offsets test=packets test=streams \
+	test=ahb test=resets test=sweep test=power test=resets,seed=2
+
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	--top-module tse_tb -Mdir $(BENCH_DIR)/obj
+
+# one run: plusargs from the entry, log beside the binary, pass only on a last line of BENCH PASS
+# (the simulator's own report lines after it start with a dash)
+BENCH_ONE = log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	start=$$(date +%s.%N); \
+	$(BENCH_BINARY) +$$(echo $$run | sed 's/,/ +/g') > $$log 2>&1; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	printf '%-24s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log
+
+.PHONY: bench bench-build bench-one
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+bench: $(BENCH_BINARY)
+	@status=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+		( $(BENCH_ONE) ) || status=1; \
+	done; \
+	total_end=$$(date +%s.%N); \
+	printf '%-24s %6.1f s\n' 'all runs' $$(echo "$$total_end - $$total_start" | bc); \
+	exit $$status
+
+RUN ?= test=$(TEST)
+
+bench-one: $(BENCH_BINARY)
+	@run=$(RUN); $(BENCH_ONE)

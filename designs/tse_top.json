@@ -79,7 +79,8 @@
   "spec": "doc/interface.rst",
   "model": "model/tse_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "tse_tile"
   ],
   "platform": "asap7",
   "flow": {

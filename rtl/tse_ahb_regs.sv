@@ -114,6 +114,7 @@ module tse_ahb_regs import tse_pkg::*; (
   logic busy;
   logic power_on;
   logic [7:0][31:0] code_words;
+  logic [NUM_CHAINS-1:0][DELAY_BITS-1:0] delay_words;
   logic [IRQ_BITS-1:0] irq_status;
   logic [IRQ_BITS-1:0] irq_enable;
   logic [IRQ_BITS-1:0] irq_events;
@@ -330,7 +331,7 @@ module tse_ahb_regs import tse_pkg::*; (
       sts_segments <= '0;
       sts_length <= '0;
       sts_gap <= '0;
-      delays <= '0;
+      delay_words <= '0;
       irq_enable <= '0;
     end else if (write_access) begin
       case (selected)
@@ -351,7 +352,7 @@ module tse_ahb_regs import tse_pkg::*; (
           sts_length <= ahb_hwdata[15:8];
           sts_gap <= ahb_hwdata[31:16];
         end
-        REG_DELAY: delays[DELAY_BITS*index +: DELAY_BITS] <= ahb_hwdata[DELAY_BITS-1:0];
+        REG_DELAY: delay_words[index] <= ahb_hwdata[DELAY_BITS-1:0];
         REG_CODE: code_words[index] <= ahb_hwdata;
         REG_IRQ_ENABLE: irq_enable <= ahb_hwdata[IRQ_BITS-1:0];
         default: begin
@@ -359,6 +360,8 @@ module tse_ahb_regs import tse_pkg::*; (
       endcase
     end
   end
+
+  assign delays = delay_words;
 
   // chip 127 does not exist, its field is kept for read back only
   assign code = CODE_BITS'(code_words);
@@ -400,7 +403,7 @@ module tse_ahb_regs import tse_pkg::*; (
       REG_DATA: read_value = {14'd0, hop, 1'b0, burst, data_symbols};
       REG_SEED: read_value = {17'd0, seed};
       REG_STS: read_value = {sts_gap, sts_length, 5'd0, sts_segments};
-      REG_DELAY: read_value = {{(32 - DELAY_BITS){1'b0}}, delays[DELAY_BITS*index +: DELAY_BITS]};
+      REG_DELAY: read_value = {{(32 - DELAY_BITS){1'b0}}, delay_words[index]};
       REG_OFFSET: read_value = {26'd0, offsets[index]};
       REG_CODE: read_value = code_words[index];
       default: read_value = '0;

@@ -134,3 +134,6 @@ clean-tile:
 	rm -rf build/tse_tile
 clean-top:
 	rm -rf build/tse_top
+
+include ci.mk
+include tb/bench.mk

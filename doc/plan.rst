@@ -175,6 +175,8 @@ Floorplan
 
 The die outline follows from the tile. At the plan's estimate of 35,000 cells of about 0.13 um2 a tile holds 4,550 um2 of cells, which at 68% needs 6,690 um2, or about 79 x 86 um. Eight tiles with seven 10 um channels span 8 x 79 + 7 x 10 = 702 um, and with 2 um margins the die is about 706 um wide. Its height is the tile's 86 um, the 5 um south band, the 48 um north strip and 2 um of margins, about 141 um, which gives 5.0 to 1.
 
+The first synthesis gave far fewer cells than the estimate. At FIR_SPAN 7, the largest accepted span and the one nearest the estimate, the tile has 22,970 cells and 3,441 um2 at synthesis, and the top 15,485 cells of its own. The planned size is therefore about 23,000 cells a tile and 15,500 for the top, about 200,000 placed instances in all with taps, clock and repair cells. The tile is sized from its placed area with scan flops, plus 4% for hold, clock and tap cells, at 68%, and the die is derived again to keep 5 to 1 with the same strip, band and channels. The outline that the flow builds from this is given in the flow's outline scripts and measured at sign-off (see the README for the figures of the last run).
+
 - Tiles stand in one row along the south edge. The 16 lanes are columns in lane order, west to east, each above its 14 output pins. Inputs are on the north edge, outputs on the south edge, and the clock pin at the south edge centre, all on M5.
 - The south band holds the tile clock gates, the clamps, the DAC output registers and the clk_tx spine. DAC pins sit directly under their lanes, 224 pins in 79 um at a pitch of about 0.35 um (seven M5 tracks).
 - The north strip holds the ports and the landing of the clk_tx trunk at its centre, the hclk logic, the packet logic, and each chain's broadcast register above its tile. The SRAMs (16.72 x 42 um, all pins on M4 along one 42 um edge) stand as two mirrored pairs, one on each side of the centre (MY, a column of STS buffer logic, R0), so that every pin edge faces STS buffer logic and the centre stays free for the trunk and the port registers. The strip's 48 um is the SRAM's 42 um plus room for a routing channel.

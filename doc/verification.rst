@@ -58,19 +58,19 @@ Runs
      -
      - ternary code 10, random upper bits in every write
    * - test=sts
-     - Four segments with gaps, a second keystream held off until the first is read out and then taken during the packet, a second packet with the new keystream, three segments of 128 pulses, SEGMENTS 5 as 4, START refused for an incomplete keystream and a wrong length, a packet without STS leaving the keystream in place, STS_OVERFLOW at 1030 words and a full buffer of 1024 words.
+     - Four segments with gaps, a second keystream held off until the first is read out and then taken during the packet, a second packet with the new keystream, three segments of 128 pulses, SEGMENTS 5 as 4, START refused for an incomplete keystream and a wrong length, a packet without STS leaving the keystream in place, STS_OVERFLOW at 1030 words with a clearing write in the cycle of the 1025th word (the bit stays set) and a full buffer of 1024 words.
      - S4
      - no keystream word sent twice
    * - test=offsets
-     - Offsets 0, 5, 16 and 47 at delays 0 and 31 written after power-up and coefficients after them, every lane checked and the latency measured per chain as 96 + off samples. After an idle gap of 2,000 cycles, a reload at new offsets and a packet with one isolated chip. OFFSET above 47 and COEF with p above 47 or j of FIR_SPAN or more refused. COEF_VALID counted exactly (287 writes leave it clear).
+     - Offsets 0, 5, 16 and 47 at delays 0 and 31 written after power-up and coefficients after them, every lane checked and the latency measured per chain as 96 + off samples. After an idle gap of 2,000 cycles, a reload at new offsets and a packet with one isolated chip. OFFSET above 47 and COEF with p above 47 or j of FIR_SPAN or more refused. All eight OFFSET registers read back after each load and after the refused values. COEF_VALID counted exactly (287 writes leave it clear).
      - R1, R2, R9
      -
    * - test=packets
-     - A locked write and a COEF write directly behind an accepted START, locked, OFFSET, COEF and START writes while BUSY refused with every value unchanged and the waveform checked, back-to-back packets with delays 31, 0, alternating and mixed.
+     - A locked write and a COEF write directly behind an accepted START, locked, OFFSET, COEF and START writes while BUSY refused with every value unchanged and the waveform checked, back-to-back packets with delays 31, 0, alternating and mixed. A START written first after hresetn waits at the head of the queue for the drain of the cut packet, and of the ten PWR writes behind it the first seven take one wait state and a later one finds the queue full.
      - R12, S6
      - TS_FIRST advancing, DONE at the drain cycle
    * - test=streams
-     - 18 MAC words queued with random stalls on both streams and backpressure seen, MAC underrun (zero chips from the missing word on, MAC_UNDERRUN, discard to tlast), tlast early and missing (MAC_LENGTH), START in the cycle of the keystream's tlast (ERROR) and one cycle after it (OKAY).
+     - 18 MAC words queued with random stalls on both streams and backpressure seen, MAC underrun (zero chips from the missing word on, MAC_UNDERRUN, discard to tlast) with 13 late words, more than the MAC FIFO holds, taken between packets. An underrun while the words of an earlier underrun are still discarded, after which the one discard ends at the earlier packet's tlast and the next packet takes the following MAC packet. Then tlast early and missing (MAC_LENGTH), START in the cycle of the keystream's tlast (ERROR) and one cycle after it (OKAY).
      - S4
      -
    * - test=ahb
@@ -86,7 +86,7 @@ Runs
      - R4
      -
    * - test=power
-     - OFF during a packet (pwr_tx_req falls only after the drain), START behind OFF (REFUSED, no stream data used, the same streams used after power-up), down then up one write apart (R5), PWR_TIMEOUT at 2051 cycles up and down, pwr_tx_good lost during a packet (PWR_LOST, DAC zero, OFF), tx_resetn with the tiles on, coefficients written just before a power-down, OFF during UP, test mode forcing pwr_tx_req.
+     - OFF during a packet (pwr_tx_req falls only after the drain), START behind OFF (REFUSED, no stream data used, the same streams used after power-up), down then up one write apart (R5), PWR_TIMEOUT at 2051 cycles up and down, pwr_tx_good lost during a packet (PWR_LOST, DAC zero, OFF). Test mode after that forces pwr_tx_req, and with the rail up and the clamps open the DAC ports stay zero while the tiles hold the lost packet's samples. Then tx_resetn with the tiles on, coefficients written just before a power-down and a COEF write directly behind it (OKAY, dropped, the next PWR write served), and OFF during UP.
      - R5, R8, S1, S3
      - PWR_READY timing after the 16 reset and 8 release cycles
    * - test=resets,seed=2
@@ -108,12 +108,15 @@ The bench takes these readings where the interface specification leaves room:
 - A stream master shares hresetn and starts a new packet after it. After tx_resetn it goes on with the packet it had begun.
 - OFFSET, COEF and START writes made while TX_UP is 0 are only checked for their ERROR, whether or not wait states come first.
 - The latency of the PWR_TIMEOUT event at the ports is checked between 2051 and 2108 cycles, since the specification gives no bound for its crossing to hclk.
+- A START waiting at the head of the command queue counts as one of its eight entries. The bench therefore requires one wait state for the first seven queued writes behind it and more for at least one of the next three.
+- TILES_READY still reads 1 in the address phase directly behind a PWR write of 0, so a COEF write there gets OKAY.
+- Every DAC lane reads zero outside a packet also in test mode with scan_en at 0.
 
 Not covered
 -----------
 
 - Four-state behaviour: isolation with tile outputs unknown, and no control output unknown after reset, need the four-state simulator.
-- Scan: shift through every chain and the passage from tiles_off to shift (R8) need gate-level scan runs. The bench only checks that test_mode forces pwr_tx_req high.
-- An IRQ event in the same cycle as its clearing write, and an underrun while the previous packet's words are still discarded.
-- The tile clock enable around every tile write (R2) is internal. It is covered by an assertion in the design, which fails the run.
+- Scan: shift through every chain and the passage from tiles_off to shift (R8) need gate-level scan runs. The bench only checks that test_mode forces pwr_tx_req high and that the DAC ports stay zero while it opens the clamps with no packet running.
+- Keystream words 256 to 1023 are stored but never sent. Word 256 is first used by STS pulse 16,384, about 263 us into the STS at 8 chips a pulse, and a run that reaches it takes about 15 s in Verilator, which the 40-second budget of all runs cannot hold.
+- The tile clock enable around every tile write (R2) is internal. It is covered by an assertion in the design, which fails the run. A tile clock held open for longer changes no port, because the tile's chip window is empty between packets and every sample it computes is zero.
 - Timing, power and the physical findings (R3, R7, R10, R11) are covered by sign-off and the project's own scripts.

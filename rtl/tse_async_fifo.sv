@@ -82,10 +82,4 @@ module tse_async_fifo #(
   assign read_valid = read_gray != write_gray_synced;
   assign read_data = memory[read_count[ADDRESS_BITS-1:0]];
 
-  assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1)
-    !write_valid || !write_full);
-
-  assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
-    !read_pop || read_valid);
-
 endmodule

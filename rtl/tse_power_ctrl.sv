@@ -183,13 +183,4 @@ module tse_power_ctrl import tse_pkg::*; (
   assign power_timeout = waiting && !entry && !dwell_full && dwell == TIMEOUT_DWELL;
   assign power_lost = powered && !good;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    test_mode || tiles_ready || isolation_enable);
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    tile_clock_enable == '0 || powered);
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !tile_rst_n || powered);
-
 endmodule

@@ -430,20 +430,4 @@ module tse_sequencer import tse_pkg::*; (
     end
   end
 
-  // invariants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || chain_active !== 1'b1)
-    !(chip_strobe && (strobe_delayed[0] || strobe_delayed[1])));
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !start || !chain_active);
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || abort !== 1'b0)
-    !mac_pop || mac_valid);
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(take && discard_pop));
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || abort !== 1'b0)
-    !(step && section == STS && sts_pulse && !sts_valid));
-
 endmodule

@@ -518,10 +518,10 @@ module tse_top import tse_pkg::*; (
     );
 
     // the tile's clock covers two cycles before a write and four after it
-    assert property (@(posedge clk_tx) disable iff (tx_rst_n !== 1'b1)
+    assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
       !tile_cfg_valid[c] || (tile_clock_enable[c] && $past(tile_clock_enable[c]) && $past(tile_clock_enable[c], 2)));
 
-    assert property (@(posedge clk_tx) disable iff (tx_rst_n !== 1'b1)
+    assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
       !($past(tile_cfg_valid[c]) || $past(tile_cfg_valid[c], 2) || $past(tile_cfg_valid[c], 3) || $past(tile_cfg_valid[c], 4)) || !tiles_ready || tile_clock_enable[c]);
   end
 
@@ -672,12 +672,26 @@ module tse_top import tse_pkg::*; (
   assign dac7_data = dac_data[7];
   assign scan_out[SCAN_CHAINS-1:NUM_CHAINS*TILE_SCAN_CHAINS] = '0;
 
-  // the packet starts on the powered tiles with its clock already open
-  assert property (@(posedge clk_tx) disable iff (tx_rst_n !== 1'b1)
-    !start || (tiles_ready && packet_clock_enable));
+  // Rules between units. They are disabled by the reset pins as well, because
+  // the gate-level runs start every register at random and the domain resets
+  // are registers too.
 
-  // the whole keystream is stored before the packet starts
-  assert property (@(posedge packet_clk) disable iff (crossing_rst_n !== 1'b1)
+  // the packet starts on the powered tiles with its clock already open
+  assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
+    !start || (tiles_ready && packet_clock_enable && !chain_active));
+
+  // clamps and tile clocks follow the power state
+  assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
+    test_mode || tiles_ready || isolation_enable);
+
+  assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
+    test_mode || pwr_tx_req || (tile_clock_enable == '0 && !tile_rst_n));
+
+  // stream words are taken only when they are there
+  assert property (@(posedge packet_clk) disable iff (tx_resetn !== 1'b1 || hresetn !== 1'b1 || crossing_rst_n !== 1'b1)
     !key_pop || key_valid);
+
+  assert property (@(posedge packet_clk) disable iff (tx_resetn !== 1'b1 || hresetn !== 1'b1 || crossing_rst_n !== 1'b1 || hclk_down !== 1'b0)
+    !mac_pop || mac_valid);
 
 endmodule

@@ -194,6 +194,11 @@ Clock tree
 
 clk_tx enters at the south centre and runs east and west along the south band as a spine on the upper layers, and up the centre channel to the north strip. The DAC output budget counts from the clk_tx pin: 667.7 ps less 20.0 ps of uncertainty and 300 ps of output delay leaves 347.7 ps, about 331 ps after the 5% derate, for insertion, clock to output and the port buffer. With about 73 ps of clock to output and 33 ps for the port buffer, the insertion from the pin to the farthest DAC register's clock pin is budgeted at 220 ps at SS. The DAC row therefore takes its branches from the spine at their earliest point, with one gate and one leaf level, in SLVT, and its registers lie within 5% of the period of their mean arrival. The DAC row is not balanced against the tiles. The tile's tree, about 120 ps deep, starts at the tile clock gates on the same spine, so the tile-to-DAC path runs with its capture about 150 ps ahead of its launch, which the short path absorbs. The north strip is balanced to the tiles' latency from their views, so the broadcast-to-tile path sees little skew. hclk enters at the north and serves the north strip only.
 
+Threshold voltages
+------------------
+
+LVT is the library's first flavour and gives the flops and the clock buffers. SLVT is used on the DAC launch path (spine buffers, DAC row gates, leaf buffers, DAC registers and port buffers) and where repair needs it. The limit of 25% SLVT cells holds for the design as delivered, the top with its eight tiles. The top alone is above it, because its DAC row of 1,792 registers with their buffers is most of its own logic.
+
 Test
 ----
 

@@ -1,0 +1,26 @@
+// A spoiled clamp for the isolation check: the first sample bit of every
+// chain and all scan outputs pass the clamp while it is set.
+module tse_iso_clamp import tse_pkg::*; (
+  input  logic clk,
+  input  logic clear,
+  input  logic isolation_enable,
+  input  logic [LANE_BUS_BITS-1:0] tile_samples,
+  input  logic [TILE_SCAN_CHAINS-1:0] tile_scan_out,
+  output logic [LANE_BUS_BITS-1:0] dac_data,
+  output logic [TILE_SCAN_CHAINS-1:0] scan_out
+);
+
+  logic [LANE_BUS_BITS-1:0] clamped;
+
+  assign clamped = tile_samples & {{(LANE_BUS_BITS - 1){!isolation_enable}}, 1'b1};
+  assign scan_out = tile_scan_out;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      dac_data <= '0;
+    end else begin
+      dac_data <= clamped;
+    end
+  end
+
+endmodule

@@ -2,6 +2,8 @@ include tools/flow.mk
 
 TILE_RESULTS := build/tse_tile/results/asap7/tse_tile/base
 TOP_RESULTS := build/tse_top/results/asap7/tse_top/base
+TILE_FINAL := build/tse_tile/results/asap7/tse_tile/eco
+TOP_FINAL := build/tse_top/results/asap7/tse_top/eco
 
 TILE_SOURCES := rtl/tse_pkg.sv rtl/tse_clock_gate.sv rtl/tse_fir_lane.sv rtl/tse_tile.sv
 TOP_SOURCES := rtl/tse_pkg.sv $(filter-out rtl/tse_pkg.sv,$(wildcard rtl/*.sv))
@@ -12,21 +14,39 @@ TILE_FLOORPLAN_INPUTS := flow/tse_tile/config.mk flow/floorplan.mk flow/tse_tile
 TOP_FLOORPLAN_INPUTS := flow/tse_top/config.mk flow/floorplan.mk flow/tse_top/outline.tcl \
 	flow/tse_top/floorplan.tcl flow/tse_top/macros.tcl flow/tse_top/pins.tcl flow/tse_top/pdn.tcl \
 	flow/scan_replace.tcl
-TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_RESULTS)/tse_tile_slow.lib
+TILE_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_tile/global_place.tcl
+TOP_PLACE_INPUTS := flow/scan_stitch.tcl
+TILE_CTS_INPUTS := flow/after_tree.tcl constraints/tse_tile.sdc
+TOP_CTS_INPUTS := flow/after_tree.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
+	flow/tse_top/clock_report.tcl constraints/tse_top.sdc
+ECO_INPUTS := flow/eco.tcl
+
+# the tile's hand-off views, which the top is synthesized and laid out with
+TILE_VIEWS := $(TILE_FINAL)/tse_tile.lef $(TILE_FINAL)/tse_tile_slow.lib $(TILE_FINAL)/tse_tile_typical.lib \
+	$(TILE_FINAL)/tse_tile_fast.lib
+TOP_VIEWS := $(TOP_FINAL)/tse_top.lef $(TOP_FINAL)/tse_top_slow.lib $(TOP_FINAL)/tse_top_typical.lib \
+	$(TOP_FINAL)/tse_top_fast.lib
+TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_FINAL)/tse_tile_slow.lib
 tse_top_MACRO_LIBS := $(TOP_MACRO_LIBS)
-PLACE_INPUTS := flow/scan_stitch.tcl
+tse_top_MACRO_FAST_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_FINAL)/tse_tile_fast.lib
 
-.PHONY: all synth-tile floorplan-tile place-tile views-tile synth-top floorplan-top place-top \
-	cts-tile route-tile final-tile cts-top route-top final-top handoff \
-	check-floorplan check-floorplan-bad check-flow check-flow-bad ci-flow spine-trial clean-tile clean-top
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile eco-tile views-tile \
+	synth-top floorplan-top place-top cts-top route-top final-top eco-top views-top handoff \
+	check-floorplan check-floorplan-bad check-flow check-flow-bad \
+	ci-flow early clock-report spine-trial pictures clean-tile clean-top
 
-all: place-tile place-top
+all: views-tile views-top
 
 # tile
 
 synth-tile: build/tse_tile/synth/tse_tile.v
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 place-tile: $(TILE_RESULTS)/3_place.odb
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+final-tile: $(TILE_RESULTS)/6_final.gds
+eco-tile: $(TILE_FINAL)/6_final.gds
+views-tile: $(TILE_VIEWS)
 
 build/tse_tile/synth/tse_tile.v: $(TILE_SOURCES) constraints/tse_tile.sdc tools/synth.tcl
 	$(call synthesize,tse_tile,$(TILE_SOURCES),constraints/tse_tile.sdc,,,tse_fir_lane)
@@ -40,26 +60,42 @@ $(TILE_RESULTS)/1_synth.odb: build/tse_tile/synth/tse_tile.v constraints/tse_til
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_INPUTS)
 	$(call layout,tse_tile,do-floorplan)
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS)
 	$(call layout,tse_tile,do-place)
 
-# views of the placed tile for the top, one session a corner
-views-tile: $(TILE_RESULTS)/tse_tile.lef
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_INPUTS)
+	$(call layout,tse_tile,do-cts)
 
-$(TILE_RESULTS)/tse_tile.lef: $(TILE_RESULTS)/3_place.odb flow/views.tcl
-	$(call views,tse_tile,3_place,slow)
-	$(call views,tse_tile,3_place,fast)
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
+	$(call layout,tse_tile,do-route)
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	$(call layout,tse_tile,do-finish do-gds)
+
+$(TILE_FINAL)/6_final.gds: $(TILE_RESULTS)/6_final.gds $(ECO_INPUTS)
+	$(call eco,tse_tile)
+
+# one session a corner, so that each view keeps its own corner's delays
+$(TILE_VIEWS) &: $(TILE_FINAL)/6_final.gds flow/views.tcl
+	$(call views,tse_tile,slow)
+	$(call views,tse_tile,typical)
+	$(call views,tse_tile,fast)
 
 # top
 
 synth-top: build/tse_top/synth/tse_top.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_RESULTS)/6_final.gds
+eco-top: $(TOP_FINAL)/6_final.gds
+views-top: $(TOP_VIEWS)
 
-build/tse_top/synth/tse_top.v: $(TOP_SOURCES) constraints/tse_top.sdc tools/synth.tcl $(TILE_RESULTS)/tse_tile.lef
+build/tse_top/synth/tse_top.v: $(TOP_SOURCES) constraints/tse_top.sdc tools/synth.tcl $(TILE_VIEWS)
 	$(call synthesize,tse_top,$(TOP_SOURCES),constraints/tse_top.sdc,tse_tile,$(TOP_MACRO_LIBS))
 
-$(TOP_RESULTS)/1_synth.odb: build/tse_top/synth/tse_top.v constraints/tse_top.sdc $(TILE_RESULTS)/tse_tile.lef
+$(TOP_RESULTS)/1_synth.odb: build/tse_top/synth/tse_top.v constraints/tse_top.sdc $(TILE_VIEWS)
 	mkdir -p $(TOP_RESULTS)
 	cp build/tse_top/synth/tse_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/tse_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
@@ -68,28 +104,27 @@ $(TOP_RESULTS)/1_synth.odb: build/tse_top/synth/tse_top.v constraints/tse_top.sd
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS)
 	$(call layout,tse_top,do-floorplan)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS)
 	$(call layout,tse_top,do-place)
 
-# later stages and hand-off views
-
-cts-tile: place-tile
-	$(call layout,tse_tile,do-cts)
-route-tile: cts-tile
-	$(call layout,tse_tile,do-route)
-final-tile: route-tile
-	$(call layout,tse_tile,do-finish)
-cts-top: place-top
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS)
 	$(call layout,tse_top,do-cts)
-route-top: cts-top
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call layout,tse_top,do-route)
-final-top: route-top
-	$(call layout,tse_top,do-finish)
-handoff: final-tile final-top
-	$(call views,tse_tile,6_final,slow)
-	$(call views,tse_tile,6_final,fast)
-	$(call views,tse_top,6_final,slow)
-	$(call views,tse_top,6_final,fast)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(call layout,tse_top,do-finish do-gds)
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ECO_INPUTS)
+	$(call eco,tse_top)
+
+$(TOP_VIEWS) &: $(TOP_FINAL)/6_final.gds flow/views.tcl
+	$(call views,tse_top,slow)
+	$(call views,tse_top,typical)
+	$(call views,tse_top,fast)
+
+handoff: views-tile views-top
 
 # checks
 
@@ -106,23 +141,56 @@ check-floorplan-bad: place-tile
 	grep -q "^FAIL lanes: lane 3 " build/flow/floorplan_bad_tile.txt
 	grep -q "^FAIL scan: 1 plain flops" build/flow/floorplan_bad_tile.txt
 
-check-flow: place-tile place-top
-	$(call layout_session,tse_tile,scripts/check_flow.tcl,func)
-	$(call layout_session,tse_tile,scripts/check_flow.tcl,shift)
-	$(call layout_session,tse_top,scripts/check_flow.tcl,func)
-	$(call layout_session,tse_top,scripts/check_flow.tcl,tiles_off)
-	$(call layout_session,tse_top,scripts/check_flow.tcl,shift)
+# every mode of each level on its final database, at both corners
+check-flow: views-tile eco-top
+	@$(call routed_session,tse_tile,scripts/check_flow.tcl,func)
+	@$(call routed_session,tse_tile,scripts/check_flow.tcl,shift)
+	@$(call routed_session,tse_top,scripts/check_flow.tcl,func)
+	@$(call routed_session,tse_top,scripts/check_flow.tcl,tiles_off)
+	@$(call routed_session,tse_top,scripts/check_flow.tcl,shift)
 
-# the flow check must fail on a spoiled tile too
-check-flow-bad: place-tile
+# the flow check must fail on a spoiled tile too, for each of the spoils
+check-flow-bad: views-tile
 	mkdir -p build/flow
-	CHECK_SPOIL=tests/cases/flow_bad_tile.tcl $(call layout_session,tse_tile,scripts/check_flow.tcl,func) \
+	@CHECK_SPOIL=tests/cases/flow_bad_tile.tcl $(call routed_session,tse_tile,scripts/check_flow.tcl,func) \
 		> build/flow/flow_bad_tile.txt 2>&1; test $$? -eq 1
 	grep -q "^FAIL constraints of func: get_ports samples_spare matches nothing" build/flow/flow_bad_tile.txt
 	grep -q "^FAIL constraints of func: .*unclocked\|^FAIL constraints of func: .*no clock" build/flow/flow_bad_tile.txt
 	grep -q "^FAIL supply pin .*/VSS is unconnected" build/flow/flow_bad_tile.txt
+	grep -q "^FAIL net .* is unrouted" build/flow/flow_bad_tile.txt
+	grep -q "^FAIL router DRC: Short in tests/cases/flow_bad_route_drc.rpt" build/flow/flow_bad_tile.txt
+	grep -q "^FAIL setup slack of func at slow is -" build/flow/flow_bad_tile.txt
+	@CHECK_SPOIL=tests/cases/flow_bad_tile.tcl CHECK_PENDING=tests/cases/flow_bad_pending \
+		$(call routed_session,tse_tile,scripts/check_flow.tcl,func) > build/flow/flow_bad_pending.txt 2>&1; test $$? -eq 1
+	grep -q "^PENDING setup slack of func at slow is -.* (tse_tile:slack:setup/func/SS)" build/flow/flow_bad_pending.txt
+	! grep -q "^FAIL setup slack" build/flow/flow_bad_pending.txt
 
-ci-flow: check-flow check-floorplan check-floorplan-bad check-flow-bad
+# constraints and taps of each placed level, by the sign-off's early run
+early: place-tile place-top
+	mkdir -p build/flow
+	$(call write_def,tse_tile,$(TILE_RESULTS)/3_place)
+	$(call write_def,tse_top,$(TOP_RESULTS)/3_place)
+	signoff run signoff/tse_tile.toml --early $(TILE_RESULTS)/3_place.def -j $(THREADS)
+	signoff run signoff/tse_top.toml --early $(TOP_RESULTS)/3_place.def -j $(THREADS)
+
+# DAC row insertion and the north strip's balance on the final top, at the slow corner
+clock-report: eco-top
+	mkdir -p build/flow
+	@TILE_VIEWS=$(TILE_FINAL) $(call routed_session,tse_top,flow/tse_top/final_clock.tcl,) > build/flow/clock_report.txt 2>&1 || \
+		(tail -20 build/flow/clock_report.txt; false)
+	grep "^dac row\|^tile registers\|^north strip\|slack (" build/flow/clock_report.txt
+
+ci-flow: check-flow check-floorplan check-floorplan-bad check-flow-bad early clock-report
+
+# pictures of the final layouts, drawn by OpenROAD from their DEF
+picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(2) PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \
+	PICTURE_FILE=doc/images/$(1).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+	> build/flow/picture_$(1).log 2>&1 || (tail -5 build/flow/picture_$(1).log; false)
+
+pictures: views-tile eco-top
+	mkdir -p build/flow doc/images
+	$(call picture,tse_tile,$(TILE_FINAL)/6_final.def,,320)
+	$(call picture,tse_top,$(TOP_FINAL)/6_final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_FINAL)/tse_tile.lef,960)
 
 # the clk_tx spine and DAC row on the placed top, before the clock tree
 spine-trial: place-top
@@ -134,6 +202,8 @@ clean-tile:
 	rm -rf build/tse_tile
 clean-top:
 	rm -rf build/tse_top
+
+include scripts/checks.mk
 
 include ci.mk
 include tb/bench.mk

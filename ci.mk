@@ -2,7 +2,7 @@
 
 CI_OUT := build/signoff-ci
 CI_JOBS ?= 8
-CI_STEPS := ci-signoff-top ci-signoff-tile ci-flow
+CI_STEPS := ci-signoff-top ci-signoff-tile ci-flow check-equivalence
 
 .PHONY: ci ci-signoff-top ci-signoff-tile
 
@@ -21,7 +21,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff-top:
-	signoff run signoff/tse_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/tse_top -j $(CI_JOBS)
+	signoff run signoff/tse_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tse_top -j $(CI_JOBS)
 
 ci-signoff-tile:
-	signoff run signoff/tse_tile.toml --only lock,design,bench --out $(CI_OUT)/tse_tile -j $(CI_JOBS)
+	signoff run signoff/tse_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/tse_tile -j $(CI_JOBS)

@@ -73,8 +73,21 @@ set_input_delay {*}$fabric -min 0 [get_ports {sts_tdata[*] sts_tvalid sts_tlast}
 set_output_delay {*}$fabric -max 1000 [get_ports sts_tready]
 set_output_delay {*}$fabric -min 0 [get_ports sts_tready]
 
-# scan ports carry nothing in operation; they are timed on clk_tx with no
-# delay outside, so that no endpoint is left open, and shift mode gives their budgets
+# Scan ports carry nothing in operation. They are timed on their chains'
+# clocks with 100 ps outside, so that no endpoint is left open and the flow
+# repairs hold into each chain's first flop; shift mode gives their budgets.
 set transmit [at_mean_arrival clk_tx]
-set_input_delay {*}$transmit 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$transmit 0 [get_ports {scan_out[*]}]
+set transmit_chains {}
+for {set chain 0} {$chain < 34} {incr chain} {
+  lappend transmit_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set transmit_scan_in [get_ports $transmit_chains -filter "direction == input"]
+set transmit_scan_out [get_ports $transmit_chains -filter "direction == output"]
+set_input_delay {*}$transmit -max 100 $transmit_scan_in
+set_input_delay {*}$transmit -min 0 $transmit_scan_in
+set_output_delay {*}$transmit -max 100 $transmit_scan_out
+set_output_delay {*}$transmit -min 0 $transmit_scan_out
+set_input_delay {*}$fabric -max 100 [get_ports {scan_in[34] scan_in[35]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[34] scan_in[35]}]
+set_output_delay {*}$fabric -max 100 [get_ports {scan_out[34] scan_out[35]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34] scan_out[35]}]

@@ -41,17 +41,16 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_tx]
 set_max_delay -from [get_ports {pwr_tx_good tx_resetn}] 10000
 # asynchronous inputs have no clock edge to hold against
 set_false_path -hold -from [get_ports {pwr_tx_good tx_resetn}]
-# pwr_tx_req goes to the PMIC, which samples it asynchronously: bound to one shift period
-set_max_delay -ignore_clock_latency -to [get_ports pwr_tx_req] 10000
-# the PMIC has no clock edge to hold against
-set_false_path -hold -to [get_ports pwr_tx_req]
-
-# DAC lanes keep their budget from the clk_tx pin
-set_output_delay -clock clk_tx -max 300 [get_ports {dac*_data[*]}]
-set_output_delay -clock clk_tx -min 0 [get_ports {dac*_data[*]}]
+# pwr_tx_req is held high by test_mode in shift, so no path reaches it
 
 set fabric [at_mean_arrival hclk]
 set transmit [at_mean_arrival clk_tx]
+
+# The DAC lanes keep their 300 ps against the mean clk_tx arrival. The DAC
+# takes no sample in shift, so their hold budget allows -150 ps, which keeps
+# flat timing, whose mean takes in the tiles' later registers, from failing.
+set_output_delay {*}$transmit -max 300 [get_ports {dac*_data[*]}]
+set_output_delay {*}$transmit -min -150 [get_ports {dac*_data[*]}]
 
 # fabric ports keep their functional budgets
 set fabric_inputs [get_ports {hresetn ahb_h* mac_tdata[*] mac_tvalid mac_tlast sts_tdata[*] sts_tvalid sts_tlast} -filter "direction == input"]

@@ -2,6 +2,8 @@
 # for each clock, how many chains it gets and the scan port index of its first;
 # a clock's flops are cut into that many slices from west to east, and each
 # slice is walked as a snake from north to south in rows of SCAN_ROW_HEIGHT.
+# SCAN_ENDS gives, for a clock, a pattern of the flops that its chains must
+# begin and end on.
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set band [expr {$::env(SCAN_ROW_HEIGHT) * $microns}]
@@ -100,6 +102,20 @@ foreach {clock chains first} $::env(SCAN_CHAINS) {
       if {!$forward} { set cells [lreverse $cells] }
       foreach cell $cells { lappend order [lindex $cell 1] }
       set forward [expr {!$forward}]
+    }
+
+    # A chain of a clock in SCAN_ENDS begins and ends on flops that match its
+    # pattern, so that the registers on its ports share one branch of the tree.
+    if {[info exists ::env(SCAN_ENDS)] && [dict exists $::env(SCAN_ENDS) $clock]} {
+      set pattern [dict get $::env(SCAN_ENDS) $clock]
+      set ends [lsearch -all [lmap inst $order { string match $pattern [string map {\\ {}} [$inst getName]] }] 1]
+      if {[llength $ends] < 2} {
+        utl::error FLW 904 "scan chain [expr {$first + $chain}] has fewer than two flops that match $pattern"
+      }
+      set head [lindex $order [lindex $ends 0]]
+      set tail [lindex $order [lindex $ends end]]
+      set order [lmap inst $order { if {$inst eq $head || $inst eq $tail} continue; set inst }]
+      set order [concat [list $head] $order [list $tail]]
     }
 
     # a chain must not end on the first stage of a synchronizer

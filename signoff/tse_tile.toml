@@ -41,28 +41,24 @@ name = "tile_rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_L"
-against = "mean"
 
 [[timing.port]]
 name = "chip_*"
 modes = ["func"]
 input_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_L"
-against = "mean"
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_L"
-against = "mean"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_L"
-against = "mean"
 
 [[timing.port]]
 name = "scan_en"
@@ -74,14 +70,12 @@ name = "samples*"
 modes = ["func"]
 output_ns = [0.0, 0.38]
 load_ff = 2
-against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.38]
 load_ff = 2
-against = "mean"
 
 [[timing.port]]
 name = "*"
@@ -90,4 +84,3 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
-against = "mean"

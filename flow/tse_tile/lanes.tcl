@@ -1,8 +1,8 @@
 # Each lane's cells stay in a fence in its own column, above its 14 output
-# pins, so that the lanes stand in lane order west to east. Fences are closed
-# to all other cells, so six sites between columns are left for clock, hold
-# and repair buffers, and twelve rows along the north edge for the input
-# register, the chip window copies and the write decode.
+# pins, so that global placement sets the lanes in order west to east. Twelve
+# rows along the north edge stay outside the fences for the input register,
+# the chip window copies and the write decode. The fences are taken down after
+# global placement (global_place.tcl).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]

@@ -25,18 +25,21 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0 -nets {VDD_AO VSS}
 
 # M8: one VDD_AO strap along the south band, VDD_TX and VSS over the tiles,
-# VDD_AO and VSS over the north strip
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 20 -number_of_straps 1 -nets {VDD_AO} \
-  -offset [expr {($tile_bottom - $core_bottom) / 2 - 0.8}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -nets {VDD_TX VSS} \
+# VDD_AO and VSS over the north strip; a count of straps counts pairs
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 20 -number_of_straps 1 -nets {VDD_AO} \
+  -offset [expr {($tile_bottom - $core_bottom) / 2 - 1.0}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -nets {VDD_TX VSS} \
   -offset [expr {$tile_bottom - $core_bottom + 2.0}] \
-  -number_of_straps [expr {2 * int(($tile_top - $tile_bottom - 3.0) / 11.2)}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -nets {VDD_AO VSS} \
+  -number_of_straps [expr {int(($tile_top - $tile_bottom - 3.0) / 8.0)}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -nets {VDD_AO VSS} \
   -offset [expr {$tile_top - $core_bottom + 2.0}] \
-  -number_of_straps [expr {2 * int(($strip_height - 2.0) / 11.2)}]
+  -number_of_straps [expr {int(($strip_height - 2.0) / 8.0)}]
 
-# M9 across the whole die: VDD_AO every 20 um for the band, between VDD_TX and VSS
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 20 -offset 2.0 -nets {VDD_TX VDD_AO VSS}
+# M9 across the whole die: VDD_AO every 20 um for the band, between VDD_TX and
+# VSS. M8 and M9 straps are 2 um wide, the most that the layers take, and M8
+# pairs stand 8 um apart, because 1.6 um straps and pairs 11.2 um apart
+# dropped 2.0% on VDD_TX at the die's east end.
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 20 -offset 2.0 -nets {VDD_TX VDD_AO VSS}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

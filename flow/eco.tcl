@@ -1,0 +1,67 @@
+# A database that misses nothing passes through unchanged, with the base
+# route's DRC report beside it.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+file mkdir $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/../base/6_final.spef
+}
+
+proc misses {} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set report $::env(REPORTS_DIR)/eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set stream [open $report]
+  set limits [regexp -all {\(VIOLATED\)} [read $stream]]
+  close $stream
+  puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and load misses" $setup $hold $limits]
+  expr {$setup < 0 || $hold < 0 || $limits > 0}
+}
+
+if {[misses]} {
+  # where each cell stood, to find the nets that the repair touched
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+} else {
+  file copy -force [file dirname $::env(REPORTS_DIR)]/base/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

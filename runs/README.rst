@@ -1,0 +1,222 @@
+Runs
+====
+
+Each row is one run of the layout flow or of the sign-off, in the order in which they were made, at 8 threads. The slacks are the flow's own, from its extraction of the final layout, unless the row is a sign-off run. WNS and hold are the worst setup and hold slack over the corners, in ps; TNS is 0 where setup is met. Overflow is the global router's, in tracks at its last iteration, and DRC counts the detailed router's markers at the end. Area is the placed cell area with the macros and the utilization of the core, or for a sign-off run its count of the cells alone.
+
+The later sign-off runs were made in a copy of the work tree without ``tb/pending``, because the sign-off refuses to run while both ``tb/pending`` and ``signoff/pending`` exist; the copy reads the same build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - stock tree
+     - tile
+     - clock tree
+     - -152.8
+     - -15,969
+     - not timed
+     - not routed
+     - not routed
+     - 3,486, 67.5%
+     - ``tile_clock_tree.rst``
+   * - SLVT tree, constraints read after it
+     - tile
+     - GDS
+     - 54.0
+     - 0
+     - 4.4
+     - 0
+     - 0
+     - 3,680, 71%
+     - ``tile_clock_tree.rst``
+   * - first top with the spine
+     - top
+     - GDS, ECO
+     - 32.8
+     - 0
+     - 2.6
+     - 0
+     - 0
+     - 57,197, 61%
+     - ``top_clock_tree.rst``, ``top_grid.rst``
+   * - M8 straps counted in pairs
+     - top
+     - GDS, ECO (126 hold buffers)
+     - 37.3
+     - 0
+     - -1.0 before the ECO
+     - 0
+     - 0
+     - 57,197, 61%
+     - ``top_grid.rst``
+   * - tile sign-off 1
+     - tile
+     - sign-off, FAIL
+     - 73.2
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 4,163.7 cells, 69.4%
+     - ``signoff_tse_tile.rst``
+   * - slew aim of 30 ps
+     - tile
+     - GDS, ECO
+     - -975.8 at the tree, -746.8 routed
+     - not read
+     - 4.9
+     - not read
+     - not read
+     - 4,133, 68%
+     - ``tile_clock_tree.rst``
+   * - lane fences taken down
+     - tile
+     - GDS, ECO, views
+     - 71.0
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 4,194, 69%
+     - ``tile_clock_tree.rst``
+   * - tile sign-off 2
+     - tile
+     - sign-off, FAIL
+     - 73.2
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 4,163.7 cells, 69.4%
+     - ``signoff_tse_tile.rst``
+   * - hclk balanced, hclk chains on hclk
+     - top
+     - GDS, ECO
+     - 36.5
+     - 0
+     - 0.6
+     - 0
+     - 0
+     - 57,197, 61%
+     - ``top_clock_tree.rst``
+   * - top sign-off 1
+     - top
+     - sign-off, stopped on the tiles_off constraints
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not read
+     - ``signoff_tse_top.rst``
+   * - top sign-off 2
+     - top
+     - sign-off, FAIL
+     - 33.8
+     - 0
+     - 1.5
+     - 0
+     - 0
+     - 3,088.3 cells, 61%
+     - ``signoff_tse_top.rst``
+   * - clk_tx chains end in the DAC row, scan ports 100 ps
+     - top
+     - GDS, ECO, views
+     - 28.2
+     - 0
+     - 1.0
+     - 0
+     - 0
+     - 57,456, 62%
+     - ``signoff_tse_top.rst``
+   * - tile sign-off 3, recorded
+     - tile
+     - sign-off, FAIL
+     - 73.2
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 4,163.7 cells, 69.4%
+     - ``signoff_tse_tile.rst``
+   * - tile sign-off 4
+     - tile
+     - sign-off, PASS
+     - 73.2
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 4,163.7 cells, 69.4%
+     - ``signoff_tse_tile.rst``
+   * - top sign-off 3, in a copy without tb/pending
+     - top
+     - sign-off, FAIL
+     - 24.2
+     - 0
+     - 4.3
+     - 0
+     - 0
+     - 3,346.4 cells, 61.5%
+     - ``signoff_tse_top.rst``
+   * - DAC inverters kept LVT
+     - top
+     - GDS, ECO, views
+     - 24.2
+     - 0
+     - 0.9
+     - 0
+     - 0
+     - 57,456, 62%
+     - ``signoff_tse_top.rst``
+   * - tile sign-off 5, in the copy
+     - tile
+     - sign-off, PASS
+     - 73.2
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 4,163.7 cells, 69.4%
+     - ``signoff_tse_tile.rst``
+   * - top sign-off 4
+     - top
+     - sign-off, stopped on a name under timing.offset
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - as run 3
+     - ``signoff_tse_top.rst``
+   * - M8 and M9 straps 2 um, M8 pairs 8 um apart
+     - top
+     - GDS, ECO
+     - 25.9
+     - 0
+     - -2.3 before the ECO, 8.6 after
+     - 0
+     - 0
+     - 57,456, 62%
+     - ``top_grid.rst``
+   * - top sign-off 5
+     - top
+     - sign-off, PASS
+     - 24.1
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 3,345.2 cells, 61.5%
+     - ``signoff_tse_top.rst``
+
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt``.

@@ -197,7 +197,7 @@ clk_tx enters at the south centre and runs east and west along the south band as
 Threshold voltages
 ------------------
 
-LVT is the library's first flavour and gives the flops and the clock buffers. SLVT is used on the DAC launch path (spine buffers, DAC row gates, leaf buffers, DAC registers and port buffers) and where repair needs it. The limit of 25% SLVT cells holds for the design as delivered, the top with its eight tiles. The top alone is above it, because its DAC row of 1,792 registers with their buffers is most of its own logic.
+LVT is the library's first flavour and gives the flops and the clock buffers. SLVT is used on the DAC launch path (spine buffers, DAC row gates, leaf buffers, DAC registers and port buffers) and where repair needs it. The limit of 25% SLVT cells is held at each level and for the top with its eight tiles. The top comes closest, because its DAC row of 1,792 registers with their leaf and port buffers is a large part of its own logic, so the DAC lanes' output inverters are kept LVT.
 
 Test
 ----

@@ -25,9 +25,7 @@ tile_path, top_path = sys.argv[1:3]
 tile = count(tile_path)
 top = count(top_path)
 together = Counter({flavour: 8 * number for flavour, number in tile.items()}) + top
-# The limit holds for the design as delivered, the top with its eight tiles.
-# The levels are printed too: the top alone is above it, because the plan
-# puts its DAC row (registers, leaf buffers, port buffers) in SLVT.
+failures = 0
 for name, flavours in (("tse_tile", tile), ("tse_top alone", top), ("top with eight tiles", together)):
     total = sum(flavours.values())
     if not total:
@@ -36,8 +34,9 @@ for name, flavours in (("tse_tile", tile), ("tse_top alone", top), ("top with ei
     share = flavours["SL"] / total
     print(f"{name:21s} {total:7d} cells, {flavours['SL']:6d} SLVT ({100 * share:.1f}%), "
           f"{flavours['L']:6d} LVT, {flavours['R'] + flavours['SRAM']:d} other")
-share = together["SL"] / sum(together.values())
-if share > LIMIT:
-    print(f"FAIL top with eight tiles: SLVT share {100 * share:.1f}% above {100 * LIMIT:.0f}%")
+    if share > LIMIT:
+        print(f"FAIL {name}: SLVT share {100 * share:.1f}% above {100 * LIMIT:.0f}%")
+        failures += 1
+if failures:
     sys.exit(1)
 print("check_vt: pass")

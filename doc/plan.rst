@@ -175,7 +175,28 @@ Floorplan
 
 The die outline follows from the tile. At the plan's estimate of 35,000 cells of about 0.13 um2 a tile holds 4,550 um2 of cells, which at 68% needs 6,690 um2, or about 79 x 86 um. Eight tiles with seven 10 um channels span 8 x 79 + 7 x 10 = 702 um, and with 2 um margins the die is about 706 um wide. Its height is the tile's 86 um, the 5 um south band, the 48 um north strip and 2 um of margins, about 141 um, which gives 5.0 to 1.
 
-The first synthesis gave far fewer cells than the estimate. At FIR_SPAN 7, the largest accepted span and the one nearest the estimate, the tile has 22,970 cells and 3,441 um2 at synthesis, and the top 15,485 cells of its own. The planned size is therefore about 23,000 cells a tile and 15,500 for the top, about 200,000 placed instances in all with taps, clock and repair cells. The tile is sized from its placed area with scan flops, plus 4% for hold, clock and tap cells, at 68%, and the die is derived again to keep 5 to 1 with the same strip, band and channels. The outline that the flow builds from this is given in the flow's outline scripts and measured at sign-off (see the README for the figures of the last run).
+The first synthesis gave far fewer cells than the estimate. At FIR_SPAN 7, the largest accepted span and the one nearest the estimate, the tile has 22,970 cells and 3,441 um2 at synthesis, and the top 15,485 cells of its own. The planned size is therefore about 23,000 cells a tile and 15,500 for the top, about 200,000 placed instances in all with taps, clock and repair cells. The tile is sized from its placed area with scan flops, plus 4% for hold, clock and tap cells, at 68%, and the die is derived again to keep 5 to 1 with the same strip, band and channels. At RTL freeze the flow builds these outlines, as measured by the sign-off of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width (um)
+     - height (um)
+     - die_area_um2
+     - aspect
+   * - tse_tile
+     - 77.76
+     - 82.08
+     - 6,382.5
+     - 0.95
+   * - tse_top
+     - 695.952
+     - 139.32
+     - 96,960.0
+     - 5.0
+
+The tile's placed cells fill 69.4% of its core with the taps, and the channels between tiles are 9.9 um.
 
 - Tiles stand in one row along the south edge. The 16 lanes are columns in lane order, west to east, each above its 14 output pins. Inputs are on the north edge, outputs on the south edge, and the clock pin at the south edge centre, all on M5.
 - The south band holds the tile clock gates, the clamps, the DAC output registers and the clk_tx spine. DAC pins sit directly under their lanes, 224 pins in 79 um at a pitch of about 0.35 um (seven M5 tracks).

@@ -46,11 +46,10 @@ set_false_path -hold -from [get_ports {pwr_tx_good tx_resetn}]
 set fabric [at_mean_arrival hclk]
 set transmit [at_mean_arrival clk_tx]
 
-# The DAC lanes keep their 300 ps against the mean clk_tx arrival. The DAC
-# takes no sample in shift, so their hold budget allows -150 ps, which keeps
-# flat timing, whose mean takes in the tiles' later registers, from failing.
+# The DAC lanes keep their 300 ps, counted from the mean clk_tx arrival and
+# not from the pin, since the DAC takes no sample in shift.
 set_output_delay {*}$transmit -max 300 [get_ports {dac*_data[*]}]
-set_output_delay {*}$transmit -min -150 [get_ports {dac*_data[*]}]
+set_output_delay {*}$transmit -min 0 [get_ports {dac*_data[*]}]
 
 # fabric ports keep their functional budgets
 set fabric_inputs [get_ports {hresetn ahb_h* mac_tdata[*] mac_tvalid mac_tlast sts_tdata[*] sts_tvalid sts_tlast} -filter "direction == input"]

@@ -19,7 +19,7 @@ The first routed top met setup in every mode, but the shift mode missed hold by 
                  216.0 ^ u_sts_buffer.words[3]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
                 -144.5   slack (VIOLATED)
 
-The keystream buffer's registers, behind their gate, were 130 ps later than the rest of hclk, because the tree builder does not balance a named gated net against the others, and the flow's constraints timed every scan port on clk_tx, so hold repair never saw that path. hclk's ungated registers now hang behind a buffer of their own and are delayed to the keystream buffer's arrival, and the flow's constraints time the hclk chains' scan ports on hclk. Hold in shift then came to 13.5 ps at SS and 0.6 ps at FF in the flow, and sign-off passed it.
+The keystream buffer's registers, behind their gate, were 130 ps later than the rest of hclk, because the tree builder does not balance a named gated net against the others, and the flow's constraints timed every scan port on clk_tx, so hold repair never saw that path. hclk's ungated registers now hang behind a buffer of their own and are delayed to the keystream buffer's arrival, and the flow's constraints time the hclk chains' scan ports on hclk. Hold in shift then came to 13.5 ps at SS and 0.6 ps at FF in the flow, and the last sign-off run gave 8.7 ps at FF in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -31,26 +31,26 @@ The keystream buffer's registers, behind their gate, were 130 ps later than the 
    * - DAC row insertion from the clk_tx pin
      - 220 ps
      - 201.8 to 211.4 ps
-     - 207.3 to 217.2 ps
+     - 199.7 to 214.3 ps
    * - DAC registers about their mean
      - 33.4 ps
      - -3.8 to +5.8 ps
-     - -5.2 to +4.7 ps
+     - -8.7 to +5.9 ps
    * - tile registers, mean (pin plus view)
      -
      - 316.1 ps
-     - 294.0 ps
+     - 291.3 ps
    * - north strip clk_tx registers, mean
      - the tiles' mean
      - 321.3 ps
-     - 298.3 ps
+     - 287.5 ps
    * - slack on the DAC ports
      -
      - 32.8 ps
-     - 36.5 ps
+     - 25.9 ps
    * - worst hold slack in shift, FF
      -
      - -144.5 ps (SS)
-     - 0.6 ps
+     - 8.7 ps (sign-off)
 
 The router wrote the spine's wires on M6 at the default width, marked TAPER in the DEF, although the nets carry a rule of double width and spacing. The insertion above is from the flow's own extraction of that layout, with ``make clock-report``.

@@ -6,14 +6,14 @@ Augershell-TSE is the transmit symbol engine of an eight-chain UWB direct-RF tra
 
 ## Targets and results
 
-Figures come from the sign-off runs of both levels and the project's own checks on the layouts built from commit 0841fc3 (the RTL is that of commit 7a7fb44). The sign-off gave SIGNOFF PASS on tse_tile and on tse_top. Excerpts are in [runs/](runs/README.rst).
+Figures come from the sign-off runs of both levels and the project's own checks on the layouts built from commit 1ea1c68 (the RTL is that of commit 7a7fb44; the layouts and sign-off runs were made from the same files, and the checks were run again on them at that commit). The sign-off gave SIGNOFF PASS on tse_tile and on tse_top. Excerpts are in [runs/](runs/README.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | clk_tx, setup at SS with 5% OCV and 20.03 ps uncertainty, every mode | 667.735 ps, slack at least 0 | tile +73.2 ps, top +24.1 ps | sign-off slack |
 | hclk and scan shift | 2.5 ns and 10 ns | met in every mode | sign-off slack |
 | hold at FF, 8 ps uncertainty | slack at least 0 | tile +5.9 ps, top +8.7 ps | sign-off slack |
-| DAC lanes, output delay from the clk_tx pin | 300 ps | met; DAC row insertion 207 to 217 ps against its 220 ps budget | sign-off slack, flow clock report |
+| DAC lanes, output delay from the clk_tx pin | 300 ps | met; DAC row insertion 199.7 to 214.3 ps against its 220 ps budget | sign-off slack, flow clock report |
 | AHB-Lite and stream port budgets | 1.25 ns and 1.0 ns | met, registers within the port skew limit | sign-off sdc, clocks |
 | chip-to-DAC latency | at most 9 cycles, constant | 6 cycles on every chain and packet | bench +test=workload |
 | throughput | 16 samples a cycle a chain | 16 | bench +test=workload |
@@ -28,15 +28,15 @@ Figures come from the sign-off runs of both levels and the project's own checks 
 | isolation proof | no top flop or output unknown | none unknown with the tiles off or entering shift | check-isolation |
 | scan | every chain flushes | 4 tile chains, 36 top chains, every bit | check-scan |
 | equivalence | final netlist equal to the RTL | proved at both levels | check-equivalence |
-| flat timing across the levels | slack at least 0 | func and tiles_off met; shift misses hold on the DAC ports | check-flat-timing (open) |
+| flat timing across the levels | slack at least 0 | func and tiles_off met (setup 25.9 ps, hold 6.3 ps); shift misses hold on the DAC ports by 49.1 ps | check-flat-timing (open) |
 | cells | tile 70,000, top 56,000 at most | tile 22,970, top 15,473 at synthesis | sign-off size |
 | coverage and mutants | 90% lines and branches, 85% and 70% of mutants | top 99.5% and 99.5%, 93% and 100%; tile 100%, 100% and 95% | sign-off coverage, mutants |
 
 ## Status
 
-The design is signed off by the sign-off command at both levels (SIGNOFF PASS for tse_tile and tse_top, commit 0841fc3). It is not yet signed off as a whole, because one of the project's own checks is open:
+The design is signed off by the sign-off command at both levels (SIGNOFF PASS for tse_tile and tse_top, commit 1ea1c68). It is not yet signed off as a whole, because one of the project's own checks is open:
 
-- Flat timing misses hold on the DAC ports in shift mode (48.5 ps at SS and 42.3 ps at FF). Flat, the mean clk_tx arrival that the shift-mode DAC budget counts from includes the tiles' registers, while the top's own run counts only its own. It stands in [signoff/pending](signoff/pending).
+- Flat timing misses hold on the DAC ports in shift mode (49.1 ps at SS and 43.4 ps at FF). Flat, the mean clk_tx arrival that the shift-mode DAC budget counts from includes the tiles' registers, while the top's own run counts only its own. It stands in [signoff/pending](signoff/pending).
 
 Also open or not yet run: `make signoff` as one command from a clean checkout (its parts were run one by one), and two surviving mutants that the test plan lists with their reasons (keystream words 256 on, whose check costs about 15 s more than the bench's budget, and a tile clock held open with an empty window, which no port shows). The RTL is frozen at commit 7a7fb44: from there on it changes only with a reason from a report, a review or a failing test. The SRAM has a typical Liberty view only, so every figure that depends on its timing or power is an estimate.
 

@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - Insertion to the farthest DAC register (about 240 ps) plus clock to output and port buffer missed the 300 ps DAC budget by about 15 ps, and balancing the DAC row to the tiles added 120 ps more.
      - high
      - Insertion to the farthest DAC register budgeted at 220 ps at SS, the launch path in SLVT, the DAC row kept out of balancing against the tiles.
-     - open: the floorplan-stage trial of the spine and DAC row, sign-off timing of tse_top on dac*_data and flat timing are not yet run
+     - sign-off timing of tse_top (DAC ports met at SS and FF in func and tiles_off), make clock-report on the final top (insertion 199.7 to 214.3 ps at SS), make spine-trial at placement, make check-flat-timing (func)
    * - R4
      - A reset of one domain alone left the other half of each crossing in its old state, so the MAC FIFO replayed stale words and keystream words were sent twice.
      - high
@@ -46,12 +46,12 @@ The plan was reviewed against the requirements before any design work, by readin
      - The south band's VDD_AO came from bumps 110 um away over nine M9 straps, about 32 mV (4.6%) against the top's 1.8% share.
      - high
      - VDD_AO gets its own M9 straps across every tile at about 20 um pitch, joined by an M8 strap along the band.
-     - open: the sign-off drop check of tse_top with sources at the bump positions is not yet run
+     - sign-off ir of tse_top fed at the bump positions (VDD_AO 1.34%, VDD_TX 1.43%, VSS 1.47% against 1.8%)
    * - R8
      - In shift, pwr_tx_req followed the shifted state and could drop VDD_TX, and entering shift from tiles_off opened the clamps onto floating outputs.
      - medium
      - pwr_tx_req is ORed with test_mode after its flop, and test_mode opens the clamps only while the raw pwr_tx_good is high. Scan is entered with the tiles powered.
-     - open: gate-level scan shift and the four-state passage from tiles_off to shift are not yet built
+     - make check-scan (pwr_tx_req stays 1 through a random shift of the final netlists), make check-isolation (four-state passage from tiles_off to shift with pwr_tx_good low and high, no scan_out unknown)
    * - R9
      - The bench could not see the broadcast register, so a port-to-port latency varied by up to three cycles, and the plan defined the latency two ways.
      - medium

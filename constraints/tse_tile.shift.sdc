@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 300 [get_clocks clk_tx]
 set_clock_uncertainty -hold 8 [get_clocks clk_tx]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk_tx]
 
-# scan enable held for shifting
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times the shift cycles
+# (scan_en 1), the capture cycle (scan_en 0) and the scan enable itself from
+# its port to every SE pin, all on the shift clock
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -16,7 +17,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # drivers and loads
-set tile_inputs [get_ports {tile_rst_n chip_* cfg_* scan_in[*]}]
+set tile_inputs [get_ports {tile_rst_n chip_* cfg_* scan_en scan_in[*]}]
 set tile_outputs [get_ports {samples[*] scan_out[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $tile_inputs
 set_load 2.0 $tile_outputs

@@ -6,9 +6,11 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 300 [get_clocks {clk_tx hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_tx hclk}]
 
-# scan enable held for shifting
-set_case_analysis 1 [get_ports scan_en]
-# test mode held: supply kept up, reset synchronizers bypassed
+# test_mode is held for the whole scan test: supply kept up, reset
+# synchronizers bypassed, tiles' clamps open. scan_en is left free, so that
+# this mode times the shift cycles (scan_en 1), the capture cycle (scan_en 0,
+# every functional path on the shift clock) and the scan enable itself from
+# its port to every SE pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -46,18 +48,24 @@ set_false_path -hold -from [get_ports {pwr_tx_good tx_resetn}]
 set fabric [at_mean_arrival hclk]
 set transmit [at_mean_arrival clk_tx]
 
-# The DAC lanes keep their 300 ps, counted from the mean clk_tx arrival and
-# not from the pin, since the DAC takes no sample in shift.
-set_output_delay {*}$transmit -max 300 [get_ports {dac*_data[*]}]
-set_output_delay {*}$transmit -min 0 [get_ports {dac*_data[*]}]
+# DAC lanes, counted from the clock at the clk_tx pin through the tree, as in
+# operation
+set_output_delay -clock clk_tx -max 300 [get_ports {dac*_data[*]}]
+set_output_delay -clock clk_tx -min 0 [get_ports {dac*_data[*]}]
 
-# fabric ports keep their functional budgets
-set fabric_inputs [get_ports {hresetn ahb_h* mac_tdata[*] mac_tvalid mac_tlast sts_tdata[*] sts_tvalid sts_tlast} -filter "direction == input"]
-set fabric_outputs [get_ports {ahb_h* irq mac_tready sts_tready} -filter "direction == output"]
-set_input_delay {*}$fabric -max 1250 $fabric_inputs
-set_input_delay {*}$fabric -min 0 $fabric_inputs
-set_output_delay {*}$fabric -max 1250 $fabric_outputs
-set_output_delay {*}$fabric -min 0 $fabric_outputs
+# fabric ports keep their functional budgets: AHB-Lite 1.25 ns, the streams 1.0 ns
+set ahb_inputs [get_ports {hresetn ahb_h*} -filter "direction == input"]
+set ahb_outputs [get_ports {ahb_h* irq} -filter "direction == output"]
+set_input_delay {*}$fabric -max 1250 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1250 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+set stream_inputs [get_ports {mac_tdata[*] mac_tvalid mac_tlast sts_tdata[*] sts_tvalid sts_tlast}]
+set stream_outputs [get_ports {mac_tready sts_tready}]
+set_input_delay {*}$fabric -max 1000 $stream_inputs
+set_input_delay {*}$fabric -min 0 $stream_inputs
+set_output_delay {*}$fabric -max 1000 $stream_outputs
+set_output_delay {*}$fabric -min 0 $stream_outputs
 
 # scan chains: the tiles' and the top's first two on clk_tx, the top's last two on hclk
 set transmit_chains {}
@@ -72,3 +80,8 @@ set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[34] scan_in[35]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[34] scan_in[35]}]
 set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[34] scan_out[35]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34] scan_out[35]}]
+# scan_en reaches registers on both clocks: its budget on each
+set_input_delay {*}$transmit -max 3000 [get_ports scan_en]
+set_input_delay {*}$transmit -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 3000 [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric -min 0 [get_ports scan_en] -add_delay

@@ -5,6 +5,9 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
   source $::env(CLOCK_BALANCE_TCL)
 }
 read_sdc $::env(LEVEL_SDC)
+if {[info exists ::env(SCAN_SDC)]} {
+  read_sdc $::env(SCAN_SDC)
+}
 estimate_parasitics -placement
 
 repair_timing_helper

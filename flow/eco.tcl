@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+if {[info exists ::env(SCAN_SDC)]} {
+  read_sdc $::env(SCAN_SDC)
+}
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/../base/6_final.spef

@@ -123,8 +123,8 @@ reason = "timestamps held in clk_tx and taken into hclk on a synchronized event 
 
 # Port budgets beside the locked ones: hresetn and irq go with the AHB-Lite
 # port, and the scan ports, which carry nothing in operation, get 100 ps
-# outside. In shift the tester gives the scan ports 3 ns, the DAC lanes keep
-# 300 ps and the fabric ports 1.25 ns.
+# outside. In shift the tester gives the scan ports, scan_en among them, 3 ns,
+# and hresetn and irq keep the AHB-Lite budget.
 [[timing.port]]
 name = "hresetn"
 modes = ["func", "tiles_off"]
@@ -146,11 +146,6 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "dac*"
-modes = ["shift"]
-output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "*"

@@ -54,6 +54,7 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 # The spine, the DAC rows and the trunk are built by hand before the tree
 # builder, which then takes only the north strip's nets.
 export LEVEL_SDC = constraints/tse_top.sdc
+export SCAN_SDC = constraints/tse_top.scan.sdc
 export PRE_CTS_TCL = flow/tse_top/clock_tree.tcl
 export CTS_ARGS = -clk_nets {clock_direct clock_packet hclk clock_hclk clock_sts clock_ram0 clock_ram1 clock_ram2 clock_ram3} \
 	-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} -sink_clustering_max_diameter 10 $(CTS_LIMITS)

@@ -77,9 +77,18 @@ hresetn is released synchronously to hclk and is used directly as the hclk domai
      - scan_en 0, test_mode 0, clamps set
    * - shift
      - both clock ports at 10 ns
-     - scan_en 1, test_mode 1
+     - test_mode 1
 
 The tile has modes func and shift.
+
+Shift mode covers the whole scan test on the shift clock. scan_en is left free with a 3 ns budget on both clocks, so the shift cycles (scan_en 1), the capture cycle (scan_en 0, every functional path with the reset synchronizers bypassed and the clamps opened by test_mode) and the scan enable from its port to every SE pin are all timed in this one mode. The DAC lanes keep their 300 ps from the clk_tx pin in every mode, and the AHB-Lite and stream ports their 1.25 ns and 1.0 ns.
+
+Some paths are left untimed on purpose:
+
+- Capture is not timed at speed, because the scan test captures on the 10 ns shift clock and the design has no at-speed test.
+- scan_en is not timed in func and tiles_off, where it is held at 0. The layout flow times every clock at its operating period and takes only the hold bound of scan_en, since the tiles' SE networks take about 990 ps at SS and need not meet 667 ps.
+- Hold is not checked between clk_tx and hclk, or on pwr_tx_good, tx_resetn and pwr_tx_req, which are asynchronous and bounded by set_max_delay.
+- test_mode is never timed. It is a static pin, set before the scan test and held throughout.
 
 Top units
 ---------
@@ -166,9 +175,73 @@ The chip-to-DAC latency from the broadcast register to the DAC port is 6 cycles 
 Power intent
 ------------
 
-VDD_AO supplies the top and VDD_TX the eight tiles, each tile its own partition with its own grid, all on one PMIC rail, with a common VSS. Both rails are at the same voltage, so no level shifters are needed. The clamps are AND gates in tse_iso_clamp, in the always-on south band, on every tile output including the scan outputs. The power sequence, its response bound and the test-mode rules are given in the interface specification.
+VDD_AO supplies the top, its four SRAMs and the clamps, and VDD_TX the eight tiles, each tile its own partition with its own grid, all on one PMIC rail. VSS is common. Both rails are at the same voltage, so no level shifters are needed. The clamps are AND gates in tse_iso_clamp, in the always-on south band, on every tile output including the scan outputs. The tiles keep no state through a power-down, because firmware writes the offsets and coefficients again after every power-up. The power sequence, its response bound and the test-mode rules are given in the interface specification.
 
 Idle power is cut by clock gates at each tile's clock entry (in the top, beside the tile's clock pin), on the top's root branches (each chain's DAC register row, the packet logic, the STS buffer and the SRAM clocks) and on every coefficient bank. After a packet every chain runs until its window and pipeline hold zeros, then its tile clock and DAC row are gated. The tile clock also runs during tile reset and around every offset or coefficient write.
+
+Each level's power intent is written in UPF, in constraints/tse_top.upf and constraints/tse_tile.upf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - tse_top
+     - tse_tile
+   * - supply ports and nets
+     - VDD_AO, VDD_TX, VSS
+     - VDD_TX, VSS
+   * - supply sets
+     - SS_AO (VDD_AO, VSS), SS_TX (VDD_TX, VSS)
+     - SS_TX
+   * - power domains
+     - PD_TOP (the top scope, SS_AO), PD_TILE0 to PD_TILE7 (u_tile0 to u_tile7, SS_TX)
+     - PD_TILE (the tile scope, SS_TX)
+   * - port states
+     - VDD_AO ON, VDD_TX ON or OFF, VSS GND
+     - VDD_TX ON or OFF, VSS GND
+   * - power state table
+     - ALL_ON, TILES_OFF
+     - TILE_ON, TILE_OFF
+   * - isolation
+     - ISO_TILE0 to ISO_TILE7
+     - none (the clamps are in the parent)
+   * - retention
+     - none (-no_retention)
+     - none (-no_retention)
+   * - level shifters
+     - none (-no_shift)
+     - none (-no_shift)
+
+ON is 0.63 V minimum, 0.70 V nominal and 0.77 V maximum, the voltages of the SS, TT and FF libraries, on both rails.
+
+Isolation strategy ISO_TILEc covers every output of u_tilec (224 sample bits and 4 scan outputs, 1,824 in all) with clamp value 0, location parent and supply set SS_AO. Its isolation signal is the clamp enable of the power controller at its low, closed level. The final netlist keeps only the complement of isolation_enable, under the synthesized name _07004_, so the top's file must be brought up to date after every synthesis of the top. use_interface_cell names AND2x2 in LVT and SLVT, the cells that hold the clamps. No UPF statement for isolation cells already in the design (set_isolation -instance) is taken by the layout tool, so the mapping onto tse_iso_clamp rests on the UPF check below. Synthesis merged the DAC register's clear into the enable of the sample clamps, which therefore take _07004_ through an AND gate, while the scan output clamps take it through buffers.
+
+Readers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader
+     - what it reads
+   * - layout flow
+     - neither file. The tile is a hardened partition with its own grid, and the clamps are RTL logic, so a flow that read the UPF would insert a second set of isolation cells.
+   * - UPF check (check-upf)
+     - both files, each on its level's final database
+   * - hand-off and chip integration
+     - both files, beside the views of each level. The top's file gives the domains, supply states and tile isolation of the block, and the tile's file describes the tile on its own.
+
+The UPF check runs each file through read_upf in the layout tool, which must take it without an error or warning, and reads it once more itself. Its own reading knows only the commands and options of the two files and fails on any other command, option or unparsed line. It fails when:
+
+- a supply port, supply net, instance, pin, port or isolation signal that the file names is not in the netlist,
+- read_upf holds other domains or isolation strategies than the file,
+- an instance's supply pins are not on the supply set of its domain,
+- a tile output is covered by no isolation strategy,
+- a covered output reaches, through buffers, anything but an AND gate of the strategy's cells on VDD_AO whose other input the isolation signal holds at 0.
+
+check-upf-bad shows it failing on a missing strategy, an instance that does not exist, the wrong isolation level, an unknown command, an unparsed line and a supply port that the tile lacks.
+
+The layout tool's read_upf takes every statement of both files, but checks none of the names in them. OpenROAD's own read_upf (26Q2) refuses both files at their first line. It knows domains without supply sets, isolation without supply sets, interface cells and level shifters, and none of the supply, state or retention commands.
 
 Floorplan
 ---------

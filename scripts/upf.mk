@@ -1,0 +1,33 @@
+.PHONY: check-upf check-upf-bad
+
+UPF_CHECKS = $(CHECKS)/upf
+UPF_LIBS = $(call corner_libs,SS)
+
+# a level's power intent on its database: $(call upf_check,LEVEL,ODB,UPF,LOG)
+upf_check = CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_UPF=$(3) CHECK_LIBS="$(UPF_LIBS)" \
+	$(if $(filter tse_top,$(1)),CHECK_PARTITION=tse_tile) $(call check_session,scripts/check_upf.tcl) > $(4) 2>&1
+
+# a bad case must fail with its line: $(call upf_bad,LEVEL,ODB,CASE,LINE)
+define upf_bad
+	! $(call upf_check,$(1),$(2),tests/cases/$(3).upf,$(UPF_CHECKS)/bad/$(3).log)
+	grep '$(4)' $(UPF_CHECKS)/bad/$(3).log
+endef
+
+# each level on its latest database
+check-upf:
+	mkdir -p $(UPF_CHECKS)
+	$(call upf_check,tse_tile,$(TILE_CHECK_ODB),constraints/tse_tile.upf,$(UPF_CHECKS)/tse_tile.log) \
+		|| (grep '^FAIL\|ERROR' $(UPF_CHECKS)/tse_tile.log; tail -5 $(UPF_CHECKS)/tse_tile.log; false)
+	grep '^UPF PASS' $(UPF_CHECKS)/tse_tile.log
+	$(call upf_check,tse_top,$(TOP_CHECK_ODB),constraints/tse_top.upf,$(UPF_CHECKS)/tse_top.log) \
+		|| (grep '^FAIL\|ERROR' $(UPF_CHECKS)/tse_top.log; tail -5 $(UPF_CHECKS)/tse_top.log; false)
+	grep '^UPF PASS' $(UPF_CHECKS)/tse_top.log
+
+check-upf-bad:
+	mkdir -p $(UPF_CHECKS)/bad
+	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_missing_isolation,^FAIL tse_top: 228 outputs of u_tile5 covered by no isolation strategy)
+	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_wrong_object,^FAIL tse_top: create_power_domain PD_TILE8: instance u_tile8 does not exist)
+	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_wrong_sense,^FAIL tse_top: ISO_TILE3: 228 clamps not held at 0 by _07004_ high)
+	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_unknown_command,^FAIL tse_top: .* line [0-9]*: invalid command name "set_port_attributes")
+	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_unparsed,^FAIL tse_top: .* line [0-9]*: unparsed to the end of the file)
+	$(call upf_bad,tse_tile,$(TILE_CHECK_ODB),upf_tile_wrong_supply,^FAIL tse_tile: supply port VDD_AO is not a supply port of tse_tile)

@@ -1,0 +1,74 @@
+.PHONY: handoff-views
+
+HANDOFF = build/handoff
+
+tse_tile_FINAL = $(TILE_FINAL)
+tse_top_FINAL = $(TOP_FINAL)
+tse_tile_MODES = func shift
+tse_top_MODES = func tiles_off shift
+tse_tile_SUPPLIES = VDD_TX VSS
+tse_top_SUPPLIES = VDD_AO VDD_TX VSS
+
+handoff_inputs = $(addprefix $($(1)_FINAL)/,6_final.odb 6_final.gds 6_final.spef $(1).lef \
+	$(1)_slow.lib $(1)_typical.lib $(1)_fast.lib) \
+	constraints/$(1).sdc $(foreach mode,$($(1)_MODES),constraints/$(1).$(mode).sdc) constraints/$(1).upf
+
+# contents of each manifest
+
+handoff_common = \
+	--copy $(1).gds $($(1)_FINAL)/6_final.gds "GDS of the final layout, after the ECO." \
+	--copy $(1)_slow.lib $($(1)_FINAL)/$(1)_slow.lib "Liberty timing model at SS (0.63 V, 100 C), from the routed level with its extracted parasitics." \
+	--copy $(1)_typical.lib $($(1)_FINAL)/$(1)_typical.lib "Liberty timing model at TT (0.70 V, 25 C), from the routed level with its extracted parasitics." \
+	--copy $(1)_fast.lib $($(1)_FINAL)/$(1)_fast.lib "Liberty timing model at FF (0.77 V, 0 C), from the routed level with its extracted parasitics." \
+	--copy $(1).spef $($(1)_FINAL)/6_final.spef "Parasitics of the routed level. The platform has one set of extraction rules (rcx_patterns.rules, one process corner), so this file serves every timing corner." \
+	--made $(1).v $($(1)_FINAL)/6_final.odb "Gate-level netlist without supply pins and without taps, fill and decaps, written from the final database." \
+	--made $(1).pg.v $($(1)_FINAL)/6_final.odb "Gate-level netlist with supply pins, every cell included, written from the final database. Each supply pin is checked against the database." \
+	--copy constraints/$(1).sdc constraints/$(1).sdc "Base constraints of the operating modes." \
+	--copy constraints/$(1).func.sdc constraints/$(1).func.sdc "Constraints of mode func (scan_en and test_mode at 0), which source the base constraints." \
+	--copy constraints/$(1).shift.sdc constraints/$(1).shift.sdc "Constraints of mode shift (both clocks at 10 ns, test_mode at 1). They stand alone and do not source the base constraints." \
+	--copy constraints/$(1).upf constraints/$(1).upf "Power intent." \
+	--note "The constraints source /opt/signoff/sdc.tcl, the sign-off command's helper, and call its at_mean_arrival, which references each port budget to the register clock pin nearest the layout's mean arrival of that clock. They must be read with that file in place, on the routed netlist with propagated clocks, and from this folder, because the mode files that source the base constraints name them constraints/$(1).sdc." \
+	--note "The SPEF is the only extraction corner. Timing at SS, TT and FF uses the same parasitics with each corner's Liberty."
+
+tse_tile_MANIFEST = $(call handoff_common,tse_tile) \
+	--copy tse_tile.lef $(TILE_FINAL)/tse_tile.lef "Abstract of the tile, with its supply pins VDD_TX and VSS on the M6 straps." \
+	--note "The GDS, abstract and Liberty files are the ones that the top was synthesized, laid out and signed off with. The target fails when any of them is newer than the start of the top's layout." \
+	--note "Supplies: VDD_TX and VSS. The tile holds no SRAM, so none of its views rests on the SRAM's typical-only model."
+
+tse_top_MANIFEST = $(call handoff_common,tse_top) \
+	--copy tse_top.lef $(TOP_FINAL)/tse_top.lef "Abstract of the top." \
+	--copy constraints/tse_top.tiles_off.sdc constraints/tse_top.tiles_off.sdc "Constraints of mode tiles_off (tiles powered down, clamps closed), which source the base constraints." \
+	--estimate tse_top_slow.lib "The kit's SRAM (fakeram_256x64) has a typical Liberty view only, which stood in for SS when this view was written. The model takes the top's internal paths as met, and those into and out of the four SRAMs were timed at SS with the typical view, derated by 0.90 to 1.10 in the constraints." \
+	--estimate tse_top_fast.lib "The kit's SRAM (fakeram_256x64) has a typical Liberty view only, which stood in for FF when this view was written. The model takes the top's internal paths as met, and those into and out of the four SRAMs were timed at FF with the typical view, derated by 0.90 to 1.10 in the constraints." \
+	--note "The TT view is not marked, because the SRAM's only view is of that corner. Layout, netlists and parasitics do not depend on the SRAM's timing." \
+	--note "Supplies: VDD_AO feeds the top's cells and the four SRAMs (pin VDD), VDD_TX the eight tiles (pin VDD_TX), and VSS is common. The tiles' views are in the tse_tile folder beside this one."
+
+# a level's views from its final database: $(call handoff_level,LEVEL)
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/constraints $(HANDOFF)/logs
+	cp $($(1)_FINAL)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(addprefix $($(1)_FINAL)/,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib) $(HANDOFF)/$(1)/
+	cp $($(1)_FINAL)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(filter constraints/%,$(call handoff_inputs,$(1))) $(HANDOFF)/$(1)/constraints/
+	HANDOFF_LEVEL=$(1) HANDOFF_ODB=$($(1)_FINAL)/6_final.odb HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_SUPPLIES="$($(1)_SUPPLIES)" \
+		$(LAYOUT_TOOL) -no_splash -exit flow/handoff.tcl > $(HANDOFF)/logs/$(1)_netlist.log 2>&1 || \
+		(grep '^FAIL' $(HANDOFF)/logs/$(1)_netlist.log || tail -20 $(HANDOFF)/logs/$(1)_netlist.log; false)
+	grep '^$(1) \|^PASS' $(HANDOFF)/logs/$(1)_netlist.log
+	@echo "python3 scripts/manifest.py $(HANDOFF)/$(1) ..."
+	@python3 scripts/manifest.py $(HANDOFF)/$(1) --title "$(1) hand-off views" --database $($(1)_FINAL)/6_final.odb \
+		$($(1)_MANIFEST)
+endef
+
+# The target reads the final databases as they stand and never starts a flow
+# stage, so nothing here depends on a file that the flow makes. The tile's
+# views must predate the top's layout, else the top was built with others.
+handoff-views:
+	@status=0; for file in $(call handoff_inputs,tse_tile) $(call handoff_inputs,tse_top) $(TOP_RESULTS)/1_synth.odb; do \
+		test -s $$file || { echo "FAIL hand-off: $$file is missing or empty"; status=1; }; \
+	done; exit $$status
+	@status=0; for view in $(addprefix $(TILE_FINAL)/,6_final.gds tse_tile.lef tse_tile_slow.lib tse_tile_typical.lib tse_tile_fast.lib); do \
+		test ! $$view -nt $(TOP_RESULTS)/1_synth.odb || { echo "FAIL tse_tile: $$view is newer than the top's layout"; status=1; }; \
+	done; exit $$status
+	$(call handoff_level,tse_tile)
+	$(call handoff_level,tse_top)

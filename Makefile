@@ -18,7 +18,7 @@ TILE_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_tile/global_place.tcl
 TOP_PLACE_INPUTS := flow/scan_stitch.tcl
 TILE_CTS_INPUTS := flow/after_tree.tcl constraints/tse_tile.sdc
 TOP_CTS_INPUTS := flow/after_tree.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
-	flow/tse_top/clock_report.tcl constraints/tse_top.sdc
+	flow/tse_top/clock_report.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
 ECO_INPUTS := flow/eco.tcl
 
 # the tile's hand-off views, which the top is synthesized and laid out with
@@ -37,6 +37,28 @@ tse_top_MACRO_FAST_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_FI
 
 all: views-tile views-top
 
+# Each stage depends on a stamp under build/stamps in place of its inputs.
+# The stamp's recipe runs on every call and rewrites the stamp only when the
+# sha256 of an input or a setting has changed, and make reads the stamp's
+# time again after that, so a stage is redone only when what it reads has
+# changed. make -n and make -q can't tell this and list every stage.
+STAMPS := build/stamps
+
+.DELETE_ON_ERROR:
+
+FORCE:
+
+# rewrite the stamp $@ when its files' hashes or the words change: $(call stamp,WORDS)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(patsubst $(STAMPS)/%,%,$@): inputs changed"; fi
+endef
+
+# results repeat exactly only at one thread count, so the count is a setting too
+SYNTH_SETTINGS = $(SYNTH_TOOL) $(SYNTH_EFFORT) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(THREADS)
+LAYOUT_SETTINGS = $(LAYOUT_TOOL) $(THREADS)
+
 # tile
 
 synth-tile: build/tse_tile/synth/tse_tile.v
@@ -48,35 +70,53 @@ final-tile: $(TILE_RESULTS)/6_final.gds
 eco-tile: $(TILE_FINAL)/6_final.gds
 views-tile: $(TILE_VIEWS)
 
-build/tse_tile/synth/tse_tile.v: $(TILE_SOURCES) constraints/tse_tile.sdc tools/synth.tcl
+$(STAMPS)/tse_tile/synth: $(TILE_SOURCES) constraints/tse_tile.sdc tools/synth.tcl FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+build/tse_tile/synth/tse_tile.v: $(STAMPS)/tse_tile/synth
 	$(call synthesize,tse_tile,$(TILE_SOURCES),constraints/tse_tile.sdc,,,tse_fir_lane)
 
-$(TILE_RESULTS)/1_synth.odb: build/tse_tile/synth/tse_tile.v constraints/tse_tile.sdc
+$(STAMPS)/tse_tile/1_synth: build/tse_tile/synth/tse_tile.v constraints/tse_tile.sdc FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TILE_RESULTS)/1_synth.odb: $(STAMPS)/tse_tile/1_synth
 	mkdir -p $(TILE_RESULTS)
 	cp build/tse_tile/synth/tse_tile.v $(TILE_RESULTS)/1_2_yosys.v
 	cp constraints/tse_tile.sdc $(TILE_RESULTS)/1_2_yosys.sdc
 	$(call layout,tse_tile,do-1_synth)
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_INPUTS)
+$(STAMPS)/tse_tile/floorplan: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TILE_RESULTS)/2_floorplan.odb: $(STAMPS)/tse_tile/floorplan
 	$(call layout,tse_tile,do-floorplan)
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS)
+$(STAMPS)/tse_tile/place: $(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TILE_RESULTS)/3_place.odb: $(STAMPS)/tse_tile/place
 	$(call layout,tse_tile,do-place)
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_INPUTS)
+$(STAMPS)/tse_tile/cts: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS) $(tse_tile_CTS_LIMITS))
+$(TILE_RESULTS)/4_cts.odb: $(STAMPS)/tse_tile/cts
 	$(call layout,tse_tile,do-cts)
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
+$(STAMPS)/tse_tile/route: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TILE_RESULTS)/5_route.odb: $(STAMPS)/tse_tile/route
 	$(call layout,tse_tile,do-route)
 
-$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+$(STAMPS)/tse_tile/final: $(TILE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TILE_RESULTS)/6_final.gds: $(STAMPS)/tse_tile/final
 	$(call layout,tse_tile,do-finish do-gds)
 
-$(TILE_FINAL)/6_final.gds: $(TILE_RESULTS)/6_final.gds $(ECO_INPUTS)
+$(STAMPS)/tse_tile/eco: $(TILE_RESULTS)/6_final.gds $(ECO_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TILE_FINAL)/6_final.gds: $(STAMPS)/tse_tile/eco
 	$(call eco,tse_tile)
 
 # one session a corner, so that each view keeps its own corner's delays
-$(TILE_VIEWS) &: $(TILE_FINAL)/6_final.gds flow/views.tcl
+$(STAMPS)/tse_tile/views: $(TILE_FINAL)/6_final.gds flow/views.tcl FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TILE_VIEWS) &: $(STAMPS)/tse_tile/views
 	$(call views,tse_tile,slow)
 	$(call views,tse_tile,typical)
 	$(call views,tse_tile,fast)
@@ -92,39 +132,61 @@ final-top: $(TOP_RESULTS)/6_final.gds
 eco-top: $(TOP_FINAL)/6_final.gds
 views-top: $(TOP_VIEWS)
 
-build/tse_top/synth/tse_top.v: $(TOP_SOURCES) constraints/tse_top.sdc tools/synth.tcl $(TILE_VIEWS)
+$(STAMPS)/tse_top/synth: $(TOP_SOURCES) constraints/tse_top.sdc tools/synth.tcl $(TILE_VIEWS) FORCE
+	$(call stamp,$(SYNTH_SETTINGS))
+build/tse_top/synth/tse_top.v: $(STAMPS)/tse_top/synth
 	$(call synthesize,tse_top,$(TOP_SOURCES),constraints/tse_top.sdc,tse_tile,$(TOP_MACRO_LIBS))
 
-$(TOP_RESULTS)/1_synth.odb: build/tse_top/synth/tse_top.v constraints/tse_top.sdc $(TILE_VIEWS)
+$(STAMPS)/tse_top/1_synth: build/tse_top/synth/tse_top.v constraints/tse_top.sdc $(TILE_VIEWS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/tse_top/1_synth
 	mkdir -p $(TOP_RESULTS)
 	cp build/tse_top/synth/tse_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/tse_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call layout,tse_top,do-1_synth)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS)
+$(STAMPS)/tse_top/floorplan: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/tse_top/floorplan
 	$(call layout,tse_top,do-floorplan)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS)
+$(STAMPS)/tse_top/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TOP_RESULTS)/3_place.odb: $(STAMPS)/tse_top/place
 	$(call layout,tse_top,do-place)
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS)
+$(STAMPS)/tse_top/cts: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS) FORCE
+	$(call stamp,$(LAYOUT_SETTINGS) $(tse_top_CTS_LIMITS))
+$(TOP_RESULTS)/4_cts.odb: $(STAMPS)/tse_top/cts
 	$(call layout,tse_top,do-cts)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(STAMPS)/tse_top/route: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TOP_RESULTS)/5_route.odb: $(STAMPS)/tse_top/route
 	$(call layout,tse_top,do-route)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(STAMPS)/tse_top/final: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TOP_RESULTS)/6_final.gds: $(STAMPS)/tse_top/final
 	$(call layout,tse_top,do-finish do-gds)
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ECO_INPUTS)
+$(STAMPS)/tse_top/eco: $(TOP_RESULTS)/6_final.gds $(ECO_INPUTS) constraints/tse_top.scan.sdc FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TOP_FINAL)/6_final.gds: $(STAMPS)/tse_top/eco
 	$(call eco,tse_top)
 
-$(TOP_VIEWS) &: $(TOP_FINAL)/6_final.gds flow/views.tcl
+$(STAMPS)/tse_top/views: $(TOP_FINAL)/6_final.gds flow/views.tcl FORCE
+	$(call stamp,$(LAYOUT_SETTINGS))
+$(TOP_VIEWS) &: $(STAMPS)/tse_top/views
 	$(call views,tse_top,slow)
 	$(call views,tse_top,typical)
 	$(call views,tse_top,fast)
 
+# the hand-off views of both levels, from their final databases
+include flow/handoff.mk
+
 handoff: views-tile views-top
+	$(MAKE) --no-print-directory handoff-views
 
 # checks
 

@@ -24,4 +24,4 @@ ci-signoff-top:
 	signoff run signoff/tse_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tse_top -j $(CI_JOBS)
 
 ci-signoff-tile:
-	signoff run signoff/tse_tile.toml --only lock,design,bench,coverage --out $(CI_OUT)/tse_tile -j $(CI_JOBS)
+	signoff run signoff/tse_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tse_tile -j $(CI_JOBS)

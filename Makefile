@@ -165,7 +165,8 @@ $(STAMPS)/tse_top/route: $(TOP_RESULTS)/4_cts.odb FORCE
 $(TOP_RESULTS)/5_route.odb: $(STAMPS)/tse_top/route
 	$(call layout,tse_top,do-route)
 
-$(STAMPS)/tse_top/final: $(TOP_RESULTS)/5_route.odb FORCE
+# the GDS merge takes in the tile's layout
+$(STAMPS)/tse_top/final: $(TOP_RESULTS)/5_route.odb $(TILE_FINAL)/6_final.gds FORCE
 	$(call stamp,$(LAYOUT_SETTINGS))
 $(TOP_RESULTS)/6_final.gds: $(STAMPS)/tse_top/final
 	$(call layout,tse_top,do-finish do-gds)

@@ -62,13 +62,17 @@ endef
 
 # The target reads the final databases as they stand and never starts a flow
 # stage, so nothing here depends on a file that the flow makes. The tile's
-# views must predate the top's layout, else the top was built with others.
+# views must be those whose hashes the top's stamps hold, else the top was
+# built with others.
 handoff-views:
 	@status=0; for file in $(call handoff_inputs,tse_tile) $(call handoff_inputs,tse_top) $(TOP_RESULTS)/1_synth.odb; do \
 		test -s $$file || { echo "FAIL hand-off: $$file is missing or empty"; status=1; }; \
 	done; exit $$status
-	@status=0; for view in $(addprefix $(TILE_FINAL)/,6_final.gds tse_tile.lef tse_tile_slow.lib tse_tile_typical.lib tse_tile_fast.lib); do \
-		test ! $$view -nt $(TOP_RESULTS)/1_synth.odb || { echo "FAIL tse_tile: $$view is newer than the top's layout"; status=1; }; \
-	done; exit $$status
+	@status=0; for view in $(addprefix $(TILE_FINAL)/,tse_tile.lef tse_tile_slow.lib tse_tile_typical.lib tse_tile_fast.lib); do \
+		grep -qxF "$$(sha256sum $$view)" $(STAMPS)/tse_top/synth || { echo "FAIL tse_tile: $$view is not the view that the top was built with"; status=1; }; \
+	done; \
+	grep -qxF "$$(sha256sum $(TILE_FINAL)/6_final.gds)" $(STAMPS)/tse_top/final || \
+		{ echo "FAIL tse_tile: $(TILE_FINAL)/6_final.gds is not the layout that the top's GDS holds"; status=1; }; \
+	exit $$status
 	$(call handoff_level,tse_tile)
 	$(call handoff_level,tse_top)

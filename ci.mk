@@ -2,9 +2,9 @@
 
 CI_OUT := build/signoff-ci
 CI_JOBS ?= 8
-CI_STEPS := ci-signoff-top ci-signoff-tile ci-flow check-equivalence
+CI_STEPS := ci-signoff-top ci-signoff-tile ci-bench ci-flow check-equivalence
 
-.PHONY: ci ci-signoff-top ci-signoff-tile
+.PHONY: ci ci-signoff-top ci-signoff-tile ci-bench
 
 # every step runs, and the summary line counts them
 ci:
@@ -25,3 +25,6 @@ ci-signoff-top:
 
 ci-signoff-tile:
 	signoff run signoff/tse_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tse_tile -j $(CI_JOBS)
+
+# the bench with the tile clock gate probe, which the sign-off's bench leaves out
+ci-bench: bench bench-bad

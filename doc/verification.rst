@@ -1,7 +1,7 @@
 Augershell-TSE verification
 ===========================
 
-The top-level testbench drives tse_top at its ports only and checks everything it sees against a reference model written from the interface specification. It runs in Verilator with ``--binary --timing``, instantiates the design once as ``dut`` and uses no DPI, no file output and no reference into the design.
+The top-level testbench drives tse_top at its ports only and checks everything it sees against a reference model written from the interface specification. It runs in Verilator with ``--binary --timing``, instantiates the design once as ``dut`` and uses no DPI, no file output and no reference into the design. The one exception is the probe of the tile clock gates, which ``make bench`` binds into the testbench and the sign-off leaves out, because the sign-off's bench must not reach inside the design.
 
 Testbench
 ---------
@@ -25,12 +25,16 @@ The bench (module tse_tb) holds the clocks, the resets and these agents:
      - cycle counter, recording of all eight DAC ports and comparison with the model
    * - tb/tse_tb.sv
      - register shadow, packet, power and reset sequences, and the runs
+   * - tb/tse_gate_probe.sv
+     - probe of every tile's clock gate enable, bound into tse_tb by ``make bench`` only
 
 The scoreboard counts clk_tx cycles as the design's counter does, from the third edge at which tx_resetn is sampled high. Every DAC row is recorded from START. When DONE is seen, TS_FIRST and TS_RMARKER are read over AHB and every recorded row of every chain is compared with the model at its cycle relative to TS_FIRST, zero outside the packet included. A chain whose coefficients the bench does not know (after a tile power loss without a reload) is checked for zero outside its packet window only. Between packets every row must be zero. From eight clk_tx cycles after a reset is asserted, and eight cycles after pwr_tx_good has fallen, every row must be zero at once. A packet cut short by a reset is checked over its recorded prefix under the one TS_FIRST that matches every row.
 
 The AHB and stream agents change their inputs at a falling edge of hclk and read the outputs 50 ps before the next rising edge. The DAC ports are read at the falling edge of clk_tx. The clock edges sit at exact multiples of the half period, so the mean clk_tx period is exact at any time precision. ``+period_ns`` sets the clk_tx period, and hclk runs at 2.5 ns.
 
 Each reset is applied at its minimum length, 8 hclk cycles for hresetn and 32 clk_tx cycles for tx_resetn. hresetn changes at a falling edge of hclk. tx_resetn is asserted at any time and released at a falling edge of clk_tx. The stream sources share hresetn and drop the rest of a begun packet with it, but hold their word valid through tx_resetn. After either reset the bench counts every stream packet with a word accepted before the reset as lost, and the next packet uses the first one sent after it.
+
+No port shows a tile clock that stays open, but the idle power depends on it. The probe therefore reads each tile's gate enable (tile_clock_enable) from inside the design, together with the writes that reach the tile (tile_cfg_valid), the packet state (packet_open) and the power controller's ON state (tiles_ready). It holds the gates to a bound of five clk_tx cycles, the one that the interface specification gives for a write. In ON, a tile's gate must be open from two cycles before each write reaches the tile until the bound after it, and in every cycle that follows one with a packet open. In every other cycle of ON it must be closed, once the bound has passed since the tile's last write and since the packet closed. The cycles from the assertion of either reset until 16 cycles after its release are not judged, because a reset can drop a write whose clock has already opened. A probe error counts as a bench error.
 
 The bench checks irq against IRQ_STATUS and IRQ_ENABLE wherever it reads IRQ_STATUS, and it checks the set of events after every packet, reset and power change. A run stops after 25 errors. A watchdog ends every run that outlives its time limit. The last line of a run is BENCH PASS, or BENCH FAIL followed by an $error.
 
@@ -58,7 +62,7 @@ Runs
      -
      - ternary code 10, random upper bits in every write
    * - test=sts
-     - Four segments with gaps, a second keystream held off until the first is read out and then taken during the packet, a second packet with the new keystream, three segments of 128 pulses, SEGMENTS 5 as 4, START refused for an incomplete keystream and a wrong length, a packet without STS leaving the keystream in place, STS_OVERFLOW at 1030 words with a clearing write in the cycle of the 1025th word (the bit stays set) and a full buffer of 1024 words.
+     - Four segments with gaps, a second keystream held off until the first is read out and then taken during the packet, a second packet with the new keystream, three segments of 128 pulses, SEGMENTS 5 as 4, START refused for an incomplete keystream and a wrong length, a packet without STS leaving the keystream in place, a keystream of 258 words in two segments whose last 128 pulses take words 256 and 257 from the second SRAM, STS_OVERFLOW at 1030 words with a clearing write in the cycle of the 1025th word (the bit stays set) and a full buffer of 1024 words.
      - S4
      - no keystream word sent twice
    * - test=offsets
@@ -94,7 +98,7 @@ Runs
      - R4
      -
 
-A run takes 1 to 5 s and all twelve take about 30 s in Verilator on the development machine. ``make bench`` builds the bench into build/bench/ and runs every entry, ``make bench-one TEST=NAME`` runs one, and ``make bench-one RUN=test=resets,seed=2`` runs an entry with more plusargs. ``+verbose`` prints the start of every packet and sweep step.
+A run takes 1 to 5 s in Verilator, except test=sts, whose keystream of 258 words alone takes about 13 s. The sign-off's bench checks, run with ``-j 4``, measured 45 s for all twelve at the top and 33 s at the tile. The first is over the 40 s that the sign-off budgets for the runs together, which it reports as a note. Every run, with the probe, also passes in the four-state simulator. ``make bench`` builds the bench with the probe into build/bench/ and runs every entry, ``make bench-one TEST=NAME`` runs one, and ``make bench-one RUN=test=resets,seed=2`` runs an entry with more plusargs. ``+verbose`` prints the start of every packet and sweep step.
 
 Readings of the specification
 -----------------------------
@@ -117,6 +121,50 @@ Not covered
 
 - Four-state behaviour: isolation with tile outputs unknown, and no control output unknown after reset, need the four-state simulator.
 - Scan: shift through every chain and the passage from tiles_off to shift (R8) need gate-level scan runs. The bench only checks that test_mode forces pwr_tx_req high and that the DAC ports stay zero while it opens the clamps with no packet running.
-- Keystream words 256 to 1023 are stored but never sent. Word 256 is first used by STS pulse 16,384, about 263 us into the STS at 8 chips a pulse, and a run that reaches it takes about 15 s in Verilator, which the 40-second budget of all runs cannot hold.
-- The tile clock enable around every tile write (R2) is internal. It is covered by an assertion in the design, which fails the run. A tile clock held open for longer changes no port, because the tile's chip window is empty between packets and every sample it computes is zero.
+- Keystream words 258 to 1023 are stored but never sent, so rows 2 to 255 of the second keystream SRAM and all of the third and fourth are read by no run. Word 512 is first used by STS pulse 32,768, about 525 us into the STS at 8 chips a pulse, and would add about 26 s to the runs.
+- The tile clock enable (R2) is internal. Assertions in the design cover it around every tile write, and the probe also covers its closing. A tile clock held open for longer changes no port, because the tile's chip window is empty between packets and every sample it computes is zero. The sign-off draws its mutants in RTL without assertions and runs the bench without the probe, so its mutant check cannot see such a clock (see Mutants).
 - Timing, power and the physical findings (R3, R7, R10, R11) are covered by sign-off and the project's own scripts.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and a mutant counts as caught when a run fails or hangs on it. The figures below come from ``signoff run signoff/tse_top.toml --only design,bench,mutants --out build/h_mutants/top -j 4``, run on the working tree of commit 583258e, and ``signoff run signoff/tse_tile.toml --only design,bench,mutants --out build/h_mutants/tile -j 4``, run on that of commit 98829a4. Both trees held the same RTL, model, bench entries and testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - survivor
+   * - tse_top
+     - 29 of 30
+     - 20 of 20
+     - 24
+   * - tse_tile
+     - 30 of 30, with 2 more proved equivalent and replaced
+     - 19 of 20
+     - 95
+
+The numbers are those of the sign-off's draw. Three mutants survived before the long keystream and the probe were added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - now
+   * - top 13
+     - write enable of the second keystream SRAM stuck at 0
+     - caught by test=sts, whose last 128 STS pulses take keystream words 256 and 257 from that SRAM
+   * - top 24
+     - bit 2 of tile_hold ignored where it counts down, so that tile 5's clock stays open after its first write
+     - survives in the sign-off, caught by the probe of ``make bench``
+   * - tile 95
+     - reset of slot_select lost for lanes 12 to 15
+     - survives, equivalent at the top's ports
+
+Mutant 24 changes no port. Only the probe sees it, and the sign-off's bench may not contain the probe. The bench with the probe was built in Verilator on a copy of the RTL with the mutant and run as the sign-off runs its mutants (random initial values, assertions off). Every one of the twelve runs failed with ``tile 5 clock gate: open in cycle 15501 more than 5 cycles after its last write or packet`` or the same at another cycle, and test=idle failed the same way in the four-state simulator.
+
+Mutant 95 lets slot_select of one group of lanes go on shifting in chip_valid through the tile reset. slot_select holds the last three values of chip_valid and selects coefficients only for chips in the tile's window, which the reset clears. A difference at the samples therefore needs a chip_valid taken in reset followed, within two tile clock edges, by a pulse taken after it. The tile reset is released only as the power controller enters RELEASE, with every tile clock running, and chip_valid then either comes every third cycle or stands still with the packet clock stopped, when no chip carries a pulse. No sequence at the top's ports can show the mutant, while the sign-off judges it at the tile's own ports, where chip_valid is free. As a check of this reading, a run on a copy of the RTL with the mutant lost the rail during a long packet and restored it while the packet still ran, once as is and once with scan_en toggled at random while the tiles were in reset. Its DAC ports matched those of the RTL in every cycle (65,963 and 65,669 nonzero rows), although slot_select differed during the reset.

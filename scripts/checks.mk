@@ -30,20 +30,22 @@ TOP_CHECK_ODB := $(call latest_odb,$(TOP_RESULTS),$(TOP_FINAL))
 # clocks stay ideal until both levels have their trees
 CHECK_CLOCK_TREE := $(if $(filter %/3_place.odb,$(TILE_CHECK_ODB) $(TOP_CHECK_ODB)),ideal,propagated)
 
-checks: check-scan check-isolation check-flat-timing check-power check-cells check-equivalence check-upf
+checks: bench check-scan check-isolation check-flat-timing check-power check-cells check-equivalence check-upf
 
-checks-bad: check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
+checks-bad: bench-bad check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
 	check-upf-bad
 
 # Every level to GDS, the sign-off of each and the project's own checks.
 # Each failure is noted and the rest still run. The sign-off runs stand on
 # lines of their own, since make -n runs every line that calls make.
+# RECORD=--record writes the sign-off runs' figures to runs/signoff.csv in
+# place of comparing them with it.
 signoff:
 	$(MAKE) handoff
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
-	signoff run signoff/tse_tile.toml -j $(THREADS) || echo "sign-off of tse_tile" >> $(CHECKS)/signoff.failed
-	signoff run signoff/tse_top.toml -j $(THREADS) || echo "sign-off of tse_top" >> $(CHECKS)/signoff.failed
+	signoff run signoff/tse_tile.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_tile" >> $(CHECKS)/signoff.failed
+	signoff run signoff/tse_top.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks || echo "the project's checks" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks-bad || echo "the project's checks on bad inputs" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k ci-flow || echo "the flow's checks" >> $(CHECKS)/signoff.failed

@@ -5,6 +5,10 @@ BENCH_MODEL := model/tse_model.sv
 BENCH_SOURCES := tb/tse_bench_pkg.sv tb/tse_ahb_master.sv tb/tse_stream_source.sv tb/tse_pmic.sv \
 	tb/tse_dac_scoreboard.sv tb/tse_tb.sv
 
+# The tile clock gate probe reaches into the design, which the sign-off's bench must not do, so only this
+# build binds it in and designs/*.json leave it out.
+BENCH_PROBES := tb/tse_gate_probe.sv
+
 # scratch copies of the cell models in the build folder serve until tb/models has them
 BENCH_CELLS := $(firstword $(wildcard tb/models/icg_cell.sv) $(BENCH_DIR)/models/icg_cell.sv) \
 	$(firstword $(wildcard tb/models/fakeram_256x64.sv) $(BENCH_DIR)/models/fakeram_256x64.sv)
@@ -29,10 +33,10 @@ BENCH_ONE = log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES)
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES) $(BENCH_PROBES)
 	mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
-		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
+	verilator $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES) $(BENCH_PROBES) \
+		> $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 bench: $(BENCH_BINARY)
 	@status=0; total_start=$$(date +%s.%N); \
@@ -47,3 +51,20 @@ RUN ?= test=$(TEST)
 
 bench-one: $(BENCH_BINARY)
 	@run=$(RUN); $(BENCH_ONE)
+
+# the clock gate probe must fail on a tile clock that stays open once tile 5's window is empty
+BENCH_BAD_DIR := $(BENCH_DIR)/bad
+BENCH_BAD_RTL := $(patsubst rtl/%,$(BENCH_BAD_DIR)/rtl/%,$(BENCH_RTL))
+
+.PHONY: bench-bad
+bench-bad:
+	rm -rf $(BENCH_BAD_DIR)
+	mkdir -p $(BENCH_BAD_DIR)/rtl
+	cp $(BENCH_RTL) $(BENCH_BAD_DIR)/rtl/
+	sed -i -f tests/cases/tile_clock_held_open.sed $(BENCH_BAD_DIR)/rtl/tse_cfg_cdc.sv
+	! cmp -s rtl/tse_cfg_cdc.sv $(BENCH_BAD_DIR)/rtl/tse_cfg_cdc.sv
+	verilator $(subst $(BENCH_DIR)/obj,$(BENCH_BAD_DIR)/obj,$(BENCH_FLAGS)) $(BENCH_BAD_RTL) $(BENCH_CELLS) $(BENCH_MODEL) \
+		$(BENCH_SOURCES) $(BENCH_PROBES) > $(BENCH_BAD_DIR)/build.log 2>&1 || (tail -40 $(BENCH_BAD_DIR)/build.log; exit 1)
+	! $(BENCH_BAD_DIR)/obj/Vtse_tb +test=idle > $(BENCH_BAD_DIR)/idle.log 2>&1
+	grep -m1 'tile 5 clock gate: open in cycle [0-9]* more than 5 cycles after its last write or packet' $(BENCH_BAD_DIR)/idle.log
+	grep -q 'BENCH FAIL' $(BENCH_BAD_DIR)/idle.log

@@ -70,6 +70,22 @@ from = ["tx_resetn"]
 modes = ["func", "tiles_off"]
 reason = "the redundant term of the reset bypass, which test_mode at 0 holds off"
 
+# In shift mode test_mode bypasses the reset synchronizer and opens the
+# clamps on the raw pwr_tx_good, so both inputs reach registers directly in
+# the capture cycle.
+[[crossing]]
+scheme = "other"
+from = ["tx_resetn"]
+modes = ["shift"]
+reason = "the reset synchronizer is bypassed in test mode, and the tester holds tx_resetn steady around every capture edge"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_tx_good"]
+to = ["g_chain[*].u_clamp.dac_data"]
+modes = ["shift"]
+reason = "test_mode opens the clamps on the raw pwr_tx_good, which stays high through the scan test because test_mode holds pwr_tx_req high"
+
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]

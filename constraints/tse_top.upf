@@ -35,7 +35,8 @@ add_pst_state TILES_OFF -pst TSE_PST -state {ON OFF GND}
 
 # tile output clamps
 # The clamps are the AND gates of tse_iso_clamp, which the netlist already
-# holds. The layout flow never reads this file, so no cell is inserted.
+# holds, in any size that timing repair may give them. The layout flow never
+# reads this file, so no cell is inserted.
 # _07004_ is the open level of the power controller's clamp enable (the
 # complement of isolation_enable) under its synthesized name, which changes
 # with every synthesis. Synthesis merged the DAC register's clear into the
@@ -45,7 +46,7 @@ foreach tile {0 1 2 3 4 5 6 7} {
   set_isolation ISO_TILE$tile -domain PD_TILE$tile -applies_to outputs -clamp_value 0 \
     -isolation_signal _07004_ -isolation_sense low -location parent -isolation_supply_set SS_AO
   use_interface_cell CLAMP_TILE$tile -domain PD_TILE$tile -strategy ISO_TILE$tile \
-    -lib_cells {AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL}
+    -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 }
 
 # no retention and no level shifters

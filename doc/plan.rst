@@ -214,7 +214,7 @@ Each level's power intent is written in UPF, in constraints/tse_top.upf and cons
 
 ON is 0.63 V minimum, 0.70 V nominal and 0.77 V maximum, the voltages of the SS, TT and FF libraries, on both rails.
 
-Isolation strategy ISO_TILEc covers every output of u_tilec (224 sample bits and 4 scan outputs, 1,824 in all) with clamp value 0, location parent and supply set SS_AO. Its isolation signal is the clamp enable of the power controller at its low, closed level. The final netlist keeps only the complement of isolation_enable, under the synthesized name _07004_, so the top's file must be brought up to date after every synthesis of the top. use_interface_cell names AND2x2 in LVT and SLVT, the cells that hold the clamps. No UPF statement for isolation cells already in the design (set_isolation -instance) is taken by the layout tool, so the mapping onto tse_iso_clamp rests on the UPF check below. Synthesis merged the DAC register's clear into the enable of the sample clamps, which therefore take _07004_ through an AND gate, while the scan output clamps take it through buffers.
+Isolation strategy ISO_TILEc covers every output of u_tilec (224 sample bits and 4 scan outputs, 1,824 in all) with clamp value 0, location parent and supply set SS_AO. Its isolation signal is the clamp enable of the power controller at its low, closed level. The final netlist keeps only the complement of isolation_enable, under the synthesized name _07004_, so the top's file must be brought up to date after every synthesis of the top. use_interface_cell names AND2x2, AND2x4 and AND2x6 in LVT and SLVT, the clamp cells and the sizes that timing repair may give them. No UPF statement for isolation cells already in the design (set_isolation -instance) is taken by the layout tool, so the mapping onto tse_iso_clamp rests on the UPF check below. Synthesis merged the DAC register's clear into the enable of the sample clamps, which therefore take _07004_ through an AND gate, while the scan output clamps take it through buffers.
 
 Readers
 ~~~~~~~

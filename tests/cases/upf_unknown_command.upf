@@ -48,7 +48,7 @@ foreach tile {0 1 2 3 4 5 6 7} {
   set_isolation ISO_TILE$tile -domain PD_TILE$tile -applies_to outputs -clamp_value 0 \
     -isolation_signal _07004_ -isolation_sense low -location parent -isolation_supply_set SS_AO
   use_interface_cell CLAMP_TILE$tile -domain PD_TILE$tile -strategy ISO_TILE$tile \
-    -lib_cells {AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL}
+    -lib_cells {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 }
 
 set_port_attributes -ports {dac0_data} -driver_supply SS_AO

@@ -218,5 +218,45 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 3,345.2 cells, 61.5%
      - ``signoff_tse_top.rst``
+   * - shift mode with scan_en free, timing only
+     - top
+     - sign-off timing, on the layouts of top sign-off 5
+     - 24.1
+     - 0
+     - -3.6 (scan_en into the packet branch)
+     - 0
+     - 0
+     - as top sign-off 5
+     - ``shift_timing.rst``
+   * - flow with the scan_en hold bound
+     - top
+     - GDS, ECO, sign-off timing
+     - 33.9
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - not read
+     - ``shift_timing.rst``
+   * - clean run of release 1.0, tile sign-off 6
+     - tile
+     - sign-off, PASS
+     - 73.2
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 4,163.7 cells, 69.4%
+     - ``clean_run.rst``
+   * - clean run of release 1.0, top sign-off 6
+     - top
+     - sign-off, PASS
+     - 21.1
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 3,346.6 cells, 61.5%
+     - ``clean_run.rst``, ``worst_paths.rst``
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt``.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, and in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt`` and ``release_1.0.txt`` for the clean run and the release runs.

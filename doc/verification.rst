@@ -128,7 +128,7 @@ Not covered
 Mutants
 -------
 
-The sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and a mutant counts as caught when a run fails or hangs on it. The figures below come from ``signoff run signoff/tse_top.toml --only design,bench,mutants --out build/h_mutants/top -j 4``, run on the working tree of commit 583258e, and ``signoff run signoff/tse_tile.toml --only design,bench,mutants --out build/h_mutants/tile -j 4``, run on that of commit 98829a4. Both trees held the same RTL, model, bench entries and testbench.
+The sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and a mutant counts as caught when a run fails or hangs on it. The figures below come from the sign-off's mutants check in the clean run of release 1.0 (``make signoff`` from a clean checkout, recorded in the run record of that name).
 
 .. list-table::
    :header-rows: 1
@@ -166,5 +166,7 @@ The numbers are those of the sign-off's draw. Three mutants survived before the 
      - survives, equivalent at the top's ports
 
 Mutant 24 changes no port. Only the probe sees it, and the sign-off's bench may not contain the probe. The bench with the probe was built in Verilator on a copy of the RTL with the mutant and run as the sign-off runs its mutants (random initial values, assertions off). Every one of the twelve runs failed with ``tile 5 clock gate: open in cycle 15501 more than 5 cycles after its last write or packet`` or the same at another cycle, and test=idle failed the same way in the four-state simulator.
+
+``make bench-bad`` keeps this case: it applies the mutant from tests/cases to a copy of the RTL, builds the bench with the probe and requires test=idle to fail on the probe's message. It runs in ``make checks-bad`` and in CI.
 
 Mutant 95 lets slot_select of one group of lanes go on shifting in chip_valid through the tile reset. slot_select holds the last three values of chip_valid and selects coefficients only for chips in the tile's window, which the reset clears. A difference at the samples therefore needs a chip_valid taken in reset followed, within two tile clock edges, by a pulse taken after it. The tile reset is released only as the power controller enters RELEASE, with every tile clock running, and chip_valid then either comes every third cycle or stands still with the packet clock stopped, when no chip carries a pulse. No sequence at the top's ports can show the mutant, while the sign-off judges it at the tile's own ports, where chip_valid is free. As a check of this reading, a run on a copy of the RTL with the mutant lost the rail during a long packet and restored it while the packet still ran, once as is and once with scan_en toggled at random while the tiles were in reset. Its DAC ports matched those of the RTL in every cycle (65,963 and 65,669 nonzero rows), although slot_select differed during the reset.

@@ -1,0 +1,479 @@
+Augershell-TSE integration notes
+================================
+
+tse_top is delivered as one hard block of 695.952 x 139.32 um. The eight FIR tiles (tse_tile, u_tile0 to u_tile7) and the four keystream SRAMs (u_sts_ram0 to u_sts_ram3) are placed inside it and are not seen by the chip. The block takes three supplies: VDD_AO for the always-on logic and the SRAMs, VDD_TX for the tiles, which the PMIC switches off between ranging sessions, and a VSS common to both. Every signal pin is on M5 on the north or the south edge, and the supply pins are M9 straps over the whole block. The ports, registers, power sequence and resets are specified in the interface specification, and the floorplan, clocks and power grid are derived in the plan.
+
+The figures below come from the clean run of release 1.0 (``make signoff`` on a fresh clone of commit 9ac8c7e, recorded in the run record Clean run of release 1.0), which gave SIGNOFF PASS at both levels and passed every project check. Each table names the check that gave its figures.
+
+Outline and layers
+------------------
+
+The origin is the block's south-west corner. Each tile's lower-left corner is given for chain c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - position and size (um)
+     - note
+   * - tse_top
+     - 695.952 x 139.32 (96,960 um2), core inset 2.16
+     - aspect 5.0 to 1
+   * - tse_tile
+     - 77.76 x 82.08, at (2.16 + 87.696 c, 7.56), R0
+     - channels of 9.936 between tiles
+   * - south band
+     - y 2.16 to 7.56, the whole width
+     - tile clock gates, clamps, DAC registers, clk_tx spine
+   * - north strip
+     - y 89.64 to 137.16, the whole width
+     - port logic, packet logic, SRAMs
+   * - u_sts_ram0 to u_sts_ram3
+     - 16.72 x 42 each, at (189.648, 95.136) MY, (226.8, 95.136) R0, (452.736, 95.136) MY, (489.888, 95.136) R0
+     - fakeram_256x64
+   * - routing
+     - signals M2 to M7, supply straps M8 and M9
+     - tiles M2 to M6
+
+The LEF abstract obstructs M1 to M9 over the whole outline, so no chip-level wire may cross the block. The outline and the placements are those of the final DEF of the top.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.384 um M5 shape on the die edge, with its centre at y 0.192 on the south edge and at y 139.128 on the north edge. The east and west edges carry no pins. The x values below are pin centres from the final DEF of the top.
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - x (um)
+     - order
+   * - dac0_data[223:0]
+     - 3.708 to 78.348
+     - bit 0 at the west end
+   * - dac1_data[223:0]
+     - 91.404 to 166.044
+     - bit 0 at the west end
+   * - dac2_data[223:0]
+     - 179.100 to 253.740
+     - bit 0 at the west end
+   * - dac3_data[223:0]
+     - 266.796 to 341.436
+     - bit 0 at the west end
+   * - clk_tx
+     - 347.964
+     - die centre
+   * - dac4_data[223:0]
+     - 354.492 to 429.132
+     - bit 0 at the west end
+   * - dac5_data[223:0]
+     - 442.188 to 516.828
+     - bit 0 at the west end
+   * - dac6_data[223:0]
+     - 529.884 to 604.524
+     - bit 0 at the west end
+   * - dac7_data[223:0]
+     - 617.580 to 692.220
+     - bit 0 at the west end
+
+Each DAC port lies under its own tile, and each lane's 14 pins lie under the lane that drives them. Within a lane the pins are 0.288 um apart, and the lanes repeat every 4.725 um, so lane l of chain c starts at about x 3.708 + 87.696 c + 4.725 l.
+
+North edge
+~~~~~~~~~~
+
+The north pins stand at a pitch of 0.192 um. Listed from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - x (um)
+     - order
+   * - scan_in[4c+k] and scan_out[4c+k], k = 0 to 3, for tile c
+     - 40.284 + 87.696 c to 41.628 + 87.696 c
+     - over the middle of tile c, pairs in then out, k rising eastward
+   * - ahb_hresp, ahb_hreadyout
+     - 323.532, 323.724
+     -
+   * - ahb_hrdata[31:0]
+     - 323.916 to 329.868
+     - bit 0 at the east end
+   * - ahb_hready
+     - 330.060
+     -
+   * - ahb_hwdata[31:0]
+     - 330.252 to 336.204
+     - bit 0 at the east end
+   * - ahb_hprot[3:0], ahb_hburst[2:0], ahb_hsize[2:0]
+     - 336.396 to 338.124
+     - bit 0 of each at its east end
+   * - ahb_hwrite, ahb_htrans[1:0]
+     - 338.316 to 338.700
+     - bit 0 at the east end
+   * - ahb_haddr[15:0]
+     - 338.892 to 341.772
+     - bit 0 at the east end
+   * - ahb_hsel
+     - 341.964
+     -
+   * - hclk, hresetn, tx_resetn, pwr_tx_req, pwr_tx_good, irq, test_mode, scan_en
+     - 347.388 to 348.732
+     - in this order, west to east
+   * - scan_in[32], scan_out[32] to scan_in[35], scan_out[35]
+     - 349.164 to 350.508
+     - pairs in then out
+   * - mac_tdata[31:0]
+     - 353.964 to 359.916
+     - bit 0 at the west end
+   * - mac_tvalid, mac_tlast, mac_tready
+     - 360.108 to 360.492
+     -
+   * - sts_tdata[63:0]
+     - 360.684 to 372.780
+     - bit 0 at the west end
+   * - sts_tvalid, sts_tlast, sts_tready
+     - 372.972 to 373.356
+     -
+
+The tile's own pins matter only for its hand-off views. They are on M5 as well: samples[223:0] and scan_out[3:0] on its south edge, clk_tx at its south edge centre (x 38.892), and tile_rst_n, the chip and configuration inputs, scan_en and scan_in[3:0] on its north edge. Its supply pins are its M6 straps.
+
+Supplies and bumps
+------------------
+
+VDD_AO and VDD_TX are at the same voltage (0.63 V at the sign-off corner), so no level shifters are needed. VDD_TX feeds only the tiles' own grids and comes from the PMIC rail that pwr_tx_req controls. VDD_AO feeds every top cell, the clamps and the SRAMs, and must stay up whenever VDD_TX is switched.
+
+The block's supply pins are its M9 straps, 2 um wide and running from y 2.151 to 137.169 um. Each net has a strap every 20 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 strap centres (um)
+     - straps
+   * - VDD_TX
+     - x 4.16 + 20 n
+     - 35
+   * - VDD_AO
+     - x 10.826 + 20 n
+     - 35
+   * - VSS
+     - x 17.492 + 20 n
+     - 34
+
+VSS is one net on the die. Each tile's VSS leaves the tile on its M6 pins, which the top's M7 straps pick up and join to the M8 pairs over the tiles and to the M9 straps, so the tiles' ground and the top's ground meet in the top's own grid and every VSS bump feeds both. VDD_TX reaches the tiles the same way. The south band's VDD_AO comes from the north strip's bumps, about 110 um away, through the VDD_AO M9 straps that cross every tile and an M8 strap along the band.
+
+The block has no bump or pad shapes of its own. The static drop was signed off with bumps at a 50 um pitch in three rows and in columns from x 29 um. Each bump stands on the nearest M9 strap of its net and was fed at three points 6 um apart along it. The chip's bump plan must put the bumps there, or the drop must be checked again with the chip's own positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (y, um)
+     - over
+     - nets and strap x (um)
+   * - 20
+     - tiles
+     - VDD_TX at 24.16 + 100 k (k = 0 to 6), VSS at 77.492 + 100 k (k = 0 to 5)
+   * - 70
+     - tiles
+     - VSS at 37.492 + 100 k (k = 0 to 6), VDD_TX at 84.16 + 100 k (k = 0 to 5)
+   * - 120
+     - north strip
+     - VDD_AO at 30.826 + 100 k (k = 0 to 6), VSS at 77.492 + 100 k (k = 0 to 5)
+
+That gives 13 VDD_TX, 7 VDD_AO and 19 VSS bumps. The last column is at x 629 um, and u_tile7, which reaches east of it, has the worst VDD_TX drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - value
+     - from
+   * - static drop, top, VDD_AO
+     - 1.8%
+     - 1.38% (9.63 mV at the clk_tx spine)
+     - top sign-off, clean run
+   * - static drop, top, VDD_TX
+     - 1.8%
+     - 1.43% (9.98 mV at u_tile7)
+     - top sign-off, clean run
+   * - static drop, top, VSS
+     - 1.8%
+     - 1.47% (10.3 mV at the east end of the DAC row)
+     - top sign-off, clean run
+   * - static drop inside a tile, VDD_TX
+     - 0.6%
+     - 0.23%
+     - tile sign-off, clean run
+   * - power in the workload, whole block
+     -
+     - 79.25 mW, of which the tiles and SRAMs 70.79 mW
+     - top sign-off, clean run
+   * - power in the workload, one tile
+     -
+     - 7.78 mW
+     - tile sign-off, clean run
+   * - idle standard-cell power
+     - 15% of full load
+     - 2.6%
+     - check-power, clean run
+
+The plan shares 2.4% of static drop at the workload's power between the tile (0.6%) and the top (1.8%), and it sets no share for the bumps and the package. Every SRAM is counted at 2 mW.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - pin
+     - period
+     - setup and hold uncertainty
+   * - clk_tx
+     - the DAC
+     - south edge centre
+     - 667.735 ps (1.4976 GHz)
+     - 20.03 ps, 8 ps
+   * - hclk
+     - the fabric, asynchronous to clk_tx
+     - north edge
+     - 2.5 ns (400 MHz)
+     - 75 ps, 8 ps
+   * - shift
+     - the tester, on both clk_tx and hclk
+     - both clock pins
+     - 10 ns (100 MHz)
+     - 300 ps, 8 ps
+
+The constraints assume a BUFx8 driving each clock pin and a BUFx4 driving every other input, with 3 fF on each DAC lane and 5 fF on every other output.
+
+The DAC samples its lanes with the clock that it sends to clk_tx. The DAC lanes are therefore constrained from the clock at the clk_tx pin, through the block's own tree, with 300 ps of output delay and a minimum output delay of 0 in every mode. The 300 ps is the chip's share, and it must cover the clk_tx wire from the DAC to the pin, the lane wires back to the DAC and the DAC's setup. Inside the block the DAC row takes its clock straight from the spine at the pin, with one gate and one leaf buffer, and is not balanced against the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS, extracted
+     - budget
+     - value
+     - from
+   * - insertion from the clk_tx pin to the DAC registers
+     - 220 ps
+     - 204.9 to 216.2 ps
+     - make clock-report, clean run
+   * - DAC registers about their mean arrival
+     - 33.4 ps
+     - -5.7 to +5.6 ps
+     - make clock-report, clean run
+   * - slack on the DAC ports
+     - 0
+     - 21.1 ps
+     - top sign-off, clean run
+   * - setup slack, every mode
+     - 0
+     - 21.1 ps
+     - top sign-off, clean run
+   * - hold slack, FF, every mode
+     - 0
+     - 8.5 ps
+     - top sign-off, clean run
+
+hclk serves only the north strip. The AHB-Lite and stream budgets count from the mean hclk arrival at the block's registers, so the block's own hclk insertion is not part of them.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - assertion
+     - release
+   * - hresetn
+     - 8 hclk cycles
+     - synchronous to hclk
+     - synchronous to hclk, timed with the AHB-Lite inputs
+   * - tx_resetn
+     - 32 clk_tx cycles
+     - asynchronous
+     - asynchronous, through the block's reset synchronizer
+
+Both clocks must run during either reset. The interface specification fixes no order between the two resets, because each domain sees the other's reset through a synchronizer and clears its half of every crossing. STATUS.TX_UP rises 2 or 3 hclk cycles after the clk_tx domain leaves reset. A queued AHB write (PWR, OFFSET, COEF or START) waits with ahb_hreadyout low while TX_UP is 0, so firmware should read TX_UP before its first queued write, to avoid stalling the bus for as long as tx_resetn is held.
+
+After tx_resetn the power controller starts in DOWN with pwr_tx_req low, waits for pwr_tx_good to be low and then rests in OFF. The PMIC must therefore answer pwr_tx_good low at power-on. hresetn alone leaves the tiles powered and keeps their contents.
+
+Power sequence and isolation
+----------------------------
+
+The PMIC handshake is four-phase, with both wires asynchronous. pwr_tx_req comes from a register on clk_tx, and pwr_tx_good passes a two-flop synchronizer on clk_tx before use. The PMIC must answer each change of pwr_tx_req within 2048 clk_tx cycles (1.37 us). Otherwise PWR_TIMEOUT is set 2051 cycles after the change and the controller keeps waiting. The controller raises pwr_tx_req only from OFF, which it reaches only with pwr_tx_good low.
+
+The clamps are AND gates in the always-on south band on every tile output, the tiles' scan outputs included. Power-up runs as follows:
+
+1. A PWR write with ON at 1 reaches the controller through the command queue, and pwr_tx_req rises.
+2. The PMIC brings VDD_TX up and raises pwr_tx_good.
+3. The tile clocks run with the tile reset asserted for 16 cycles, then with the reset released for 8 cycles. The clamps stay set.
+4. The clamps open, STATUS.TILES_READY rises and PWR_READY is set.
+
+Power-down waits until any running packet has drained. The clamps are then set, the tile clocks stop, the tile reset is asserted and pwr_tx_req falls. The controller reaches OFF, and PWR_OFF is set, when pwr_tx_good has fallen. If pwr_tx_good falls while the tiles are on or coming up, the clamps are set in the same cycle as the synchronized level falls, PWR_LOST is set and the controller goes down, and it stays off until the next PWR write. Every DAC lane reads zero between packets and while the tiles are off.
+
+Firmware after power-up
+-----------------------
+
+The tiles lose their offsets and coefficients whenever VDD_TX goes down, so after every power-up (PWR_READY) firmware loads each chain again:
+
+1. Wait for STATUS.TILES_READY.
+2. For each chain c, write OFFSETc first, because each coefficient is placed with the offset written before it and an offset write clears the chain's COEF_VALID bit.
+3. Write the chain's 48 x FIR_SPAN coefficients (336 at FIR_SPAN 7), each once.
+4. Check that STATUS.COEF_VALID (bits 15:8) reads 0xFF.
+
+tx_resetn and a loss of pwr_tx_good both take VDD_TX down, so they too end in a reload. hresetn clears COEF_VALID as well, although the tiles keep their coefficients then. OFFSET and COEF writes get ERROR while TILES_READY is 0 or BUSY is 1. A START does not check COEF_VALID.
+
+Scan
+----
+
+Every functional flop is a scan flop (SDFH), the power controller's included. The chains are stitched from each flop's inverting QN output to the next flop's SI, so a bit is inverted at every flop. The reset synchronizer and the SRAMs are outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_in and scan_out bits
+     - chains
+     - clock
+     - supply
+     - flops a chain
+   * - 4c to 4c + 3
+     - the four chains of tile c, through the clamps
+     - clk_tx
+     - VDD_TX
+     - 1,588 to 1,589
+   * - 32, 33
+     - the top's clk_tx registers, beginning and ending in the DAC row
+     - clk_tx
+     - VDD_AO
+     - 1,341
+   * - 34, 35
+     - the top's hclk registers
+     - hclk
+     - VDD_AO
+     - 778 to 779
+
+The chain lengths are those of the final layouts, and the project's scan check flushed every chain of both levels (SCAN PASS: 36 chains of 778 to 1589 flops).
+
+Scan is entered with the tiles powered, and test_mode is held at 1 for the whole test. test_mode forces pwr_tx_req high so that shifting cannot remove VDD_TX, opens the clamps only while the raw pwr_tx_good is high, and bypasses the reset synchronizer. scan_en selects shifting through every chain. Both clock pins take the 10 ns shift clock, and the capture cycle runs on it as well, so no capture is timed at speed. The scan ports and scan_en have 3 ns outside the block in shift, counted on their chain's clock (scan_en on both). In operation scan_en and test_mode must be held at 0.
+
+Timing modes
+------------
+
+The sign-off times the top in three modes, and the tile in func and shift. Each mode has its own constraints, which the hand-off carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+     - timed
+   * - func
+     - clk_tx 667.735 ps, hclk 2.5 ns
+     - scan_en 0, test_mode 0
+     - every path in operation
+   * - tiles_off
+     - clk_tx 667.735 ps, hclk 2.5 ns
+     - scan_en 0, test_mode 0, every clamp enable 0
+     - the top with the tiles isolated, with no path from a tile through its clamps
+   * - shift
+     - both ports at 10 ns
+     - test_mode 1, scan_en free
+     - shift (scan_en 1), capture (scan_en 0) and scan_en from its pin to every SE pin, all on the shift clock
+
+The port budgets outside the block are the same in every mode except for the scan ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock and reference
+     - outside (max, min)
+   * - dac0_data to dac7_data
+     - clk_tx at the clk_tx pin
+     - 300 ps, 0
+   * - AHB-Lite, with hresetn and irq
+     - hclk, mean arrival
+     - 1.25 ns, 0
+   * - mac and sts streams
+     - hclk, mean arrival
+     - 1.0 ns, 0
+   * - scan_in and scan_out, func and tiles_off
+     - the chain's clock, mean arrival
+     - 100 ps, 0
+   * - scan_in, scan_out and scan_en, shift
+     - the chain's clock, mean arrival (scan_en on both clocks)
+     - 3 ns, 0
+
+The scan ports carry nothing in operation, and their 100 ps there only keeps every endpoint timed. The crossings between the clocks and the asynchronous ports are bounded by the exceptions below, which integration must carry over together with the SRAM's derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - modes
+     - reason
+   * - set_max_delay -ignore_clock_latency 667.735 ps between clk_tx and hclk, both ways (10 ns in shift)
+     - all
+     - Gray pointers, synchronizer inputs and held data settle within one clk_tx period
+   * - set_false_path -hold between clk_tx and hclk, both ways
+     - all
+     - the clocks are asynchronous
+   * - set_max_delay -ignore_clock_latency 1917.735 ps from hresetn to clk_tx
+     - func, tiles_off
+     - the 1.25 ns AHB-Lite budget and one clk_tx period to the synchronizer
+   * - set_max_delay 667.735 ps from pwr_tx_good and tx_resetn (10 ns in shift), set_false_path -hold from them
+     - all
+     - asynchronous inputs into synchronizers
+   * - set_max_delay -ignore_clock_latency 667.735 ps to pwr_tx_req, set_false_path -hold to it
+     - func, tiles_off
+     - the PMIC samples it asynchronously
+   * - set_timing_derate 0.90 early and 1.10 late on fakeram_256x64
+     - all
+     - the SRAM has a typical view only
+
+Not timed: hold between clk_tx and hclk, hold on pwr_tx_good, tx_resetn and pwr_tx_req, pwr_tx_req in shift (test_mode holds it high), test_mode in any mode, and scan_en outside shift. The sign-off times the top against the tile's Liberty views and not flat. The project's flat check of both levels, with both netlists and their parasitics, met setup (23.9 ps at SS) and hold (6.3 ps at FF) in func and tiles_off, and in shift met hold by 15.7 ps at SS and 6.3 ps at FF, in the clean run.
+
+The mode constraints find their reference registers through at_mean_arrival, a procedure of the sign-off's SDC library, which names the register nearest the mean arrival of a clock. A chip-level timer without it needs that reference pin written out.
+
+The SRAM
+--------
+
+The kit's fakeram_256x64 has a typical Liberty view only, and it serves every corner. Every figure that rests on the SRAM is therefore an estimate: its paths at SS and FF (its own delays derated by 10% in the constraints), its power (2 mW for each accessed SRAM) and the drop that this power causes. The kit has no layout for it either, so the four instances are empty in the top's GDS and only their LEF stands for them. The SRAMs are on VDD_AO with their M4 supply pins joined to the top's M5 straps.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the files of each level in ``build/handoff/LEVEL/`` (tse_top and tse_tile) from its final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - GDS
+     - the level's layout, for the top with the tiles' GDS and without SRAM layout
+   * - LEF
+     - abstract with the outline, pins and obstructions
+   * - Liberty
+     - timing views at SS, TT and FF
+   * - Verilog
+     - the final netlist, plain and with supply pins
+   * - SPEF
+     - parasitics at the kit's one extraction corner
+   * - SDC
+     - one file for each mode (func, tiles_off and shift for the top, func and shift for the tile)
+   * - UPF
+     - the power intent, constraints/LEVEL.upf
+   * - MANIFEST
+     - size, sha256 and commit of every file

@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - Insertion to the farthest DAC register (about 240 ps) plus clock to output and port buffer missed the 300 ps DAC budget by about 15 ps, and balancing the DAC row to the tiles added 120 ps more.
      - high
      - Insertion to the farthest DAC register budgeted at 220 ps at SS, the launch path in SLVT, the DAC row kept out of balancing against the tiles.
-     - sign-off timing of tse_top (DAC ports met at SS and FF in func and tiles_off), make clock-report on the final top (insertion 199.7 to 214.3 ps at SS), make spine-trial at placement, make check-flat-timing (func)
+     - sign-off timing of tse_top in the clean run of release 1.0 (DAC ports met from the clk_tx pin at SS and FF in func, tiles_off and shift, 21.1 ps at SS), make clock-report in that run (insertion 204.9 to 216.2 ps at SS), make spine-trial at placement, make check-flat-timing (every mode)
    * - R4
      - A reset of one domain alone left the other half of each crossing in its old state, so the MAC FIFO replayed stale words and keystream words were sent twice.
      - high
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - The south band's VDD_AO came from bumps 110 um away over nine M9 straps, about 32 mV (4.6%) against the top's 1.8% share.
      - high
      - VDD_AO gets its own M9 straps across every tile at about 20 um pitch, joined by an M8 strap along the band.
-     - sign-off ir of tse_top fed at the bump positions (VDD_AO 1.34%, VDD_TX 1.43%, VSS 1.47% against 1.8%)
+     - sign-off ir of tse_top fed at the bump positions, clean run of release 1.0 (VDD_AO 1.38%, VDD_TX 1.43%, VSS 1.47% against 1.8%)
    * - R8
      - In shift, pwr_tx_req followed the shifted state and could drop VDD_TX, and entering shift from tiles_off opened the clamps onto floating outputs.
      - medium

@@ -98,7 +98,7 @@ Runs
      - R4
      -
 
-A run takes 1 to 5 s in Verilator, except test=sts, whose keystream of 258 words alone takes about 13 s. The sign-off's bench checks, run with ``-j 4``, measured 45 s for all twelve at the top and 33 s at the tile. The first is over the 40 s that the sign-off budgets for the runs together, which it reports as a note. Every run, with the probe, also passes in the four-state simulator. ``make bench`` builds the bench with the probe into build/bench/ and runs every entry, ``make bench-one TEST=NAME`` runs one, and ``make bench-one RUN=test=resets,seed=2`` runs an entry with more plusargs. ``+verbose`` prints the start of every packet and sweep step.
+A run takes 1 to 5 s in Verilator, except test=sts, whose keystream of 258 words alone takes about 13 s. The sign-off's bench checks measured 28.1 s for all twelve at the top and 25.6 s at the tile in the clean run of release 1.0, against the 40 s that the sign-off budgets for the runs together. An earlier run of the top's bench check with ``-j 4`` measured 45 s, which the sign-off reported as a note. Every run, with the probe, also passes in the four-state simulator. ``make bench`` builds the bench with the probe into build/bench/ and runs every entry, ``make bench-one TEST=NAME`` runs one, and ``make bench-one RUN=test=resets,seed=2`` runs an entry with more plusargs. ``+verbose`` prints the start of every packet and sweep step.
 
 Readings of the specification
 -----------------------------

@@ -258,5 +258,25 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 3,346.6 cells, 61.5%
      - ``clean_run.rst``, ``worst_paths.rst``
+   * - release 1.0, tile sign-off 7, --release
+     - tile
+     - sign-off, PASS, record compared
+     - 73.2
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 4,163.7 cells, 69.4%
+     - ``release_1.0.rst``
+   * - release 1.0, top sign-off 7, --release
+     - top
+     - sign-off, PASS, record compared
+     - 21.1
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 3,346.6 cells, 61.5%
+     - ``release_1.0.rst``
 
 The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, and in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt`` and ``release_1.0.txt`` for the clean run and the release runs.

@@ -20,6 +20,8 @@ TILE_CTS_INPUTS := flow/after_tree.tcl constraints/tse_tile.sdc
 TOP_CTS_INPUTS := flow/after_tree.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
 	flow/tse_top/clock_report.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
 ECO_INPUTS := flow/eco.tcl
+# the top's tree and ECO also read the flow's scan_en constraints (SCAN_SDC)
+TOP_ECO_INPUTS := $(ECO_INPUTS) constraints/tse_top.scan.sdc
 
 # the tile's hand-off views, which the top is synthesized and laid out with
 TILE_VIEWS := $(TILE_FINAL)/tse_tile.lef $(TILE_FINAL)/tse_tile_slow.lib $(TILE_FINAL)/tse_tile_typical.lib \
@@ -171,7 +173,7 @@ $(STAMPS)/tse_top/final: $(TOP_RESULTS)/5_route.odb $(TILE_FINAL)/6_final.gds FO
 $(TOP_RESULTS)/6_final.gds: $(STAMPS)/tse_top/final
 	$(call layout,tse_top,do-finish do-gds)
 
-$(STAMPS)/tse_top/eco: $(TOP_RESULTS)/6_final.gds $(ECO_INPUTS) constraints/tse_top.scan.sdc FORCE
+$(STAMPS)/tse_top/eco: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS))
 $(TOP_FINAL)/6_final.gds: $(STAMPS)/tse_top/eco
 	$(call eco,tse_top)

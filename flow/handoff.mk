@@ -35,11 +35,14 @@ tse_tile_MANIFEST = $(call handoff_common,tse_tile) \
 	--note "The GDS, abstract and Liberty files are the ones that the top was synthesized, laid out and signed off with. The target fails when any of them is newer than the start of the top's layout." \
 	--note "Supplies: VDD_TX and VSS. The tile holds no SRAM, so none of its views rests on the SRAM's typical-only model."
 
+# a top view written with the SRAM's typical view in place of the corner's: $(call handoff_estimate,CORNER,NAME)
+handoff_estimate = --estimate tse_top_$(1).lib "The kit's SRAM (fakeram_256x64) has a typical Liberty view only, which stood in for $(2) when this view was written. The model takes the top's internal paths as met, and those into and out of the four SRAMs were timed at $(2) with the typical view, derated by 0.90 to 1.10 in the constraints."
+
 tse_top_MANIFEST = $(call handoff_common,tse_top) \
 	--copy tse_top.lef $(TOP_FINAL)/tse_top.lef "Abstract of the top." \
 	--copy constraints/tse_top.tiles_off.sdc constraints/tse_top.tiles_off.sdc "Constraints of mode tiles_off (tiles powered down, clamps closed), which source the base constraints." \
-	--estimate tse_top_slow.lib "The kit's SRAM (fakeram_256x64) has a typical Liberty view only, which stood in for SS when this view was written. The model takes the top's internal paths as met, and those into and out of the four SRAMs were timed at SS with the typical view, derated by 0.90 to 1.10 in the constraints." \
-	--estimate tse_top_fast.lib "The kit's SRAM (fakeram_256x64) has a typical Liberty view only, which stood in for FF when this view was written. The model takes the top's internal paths as met, and those into and out of the four SRAMs were timed at FF with the typical view, derated by 0.90 to 1.10 in the constraints." \
+	$(call handoff_estimate,slow,SS) \
+	$(call handoff_estimate,fast,FF) \
 	--note "The TT view is not marked, because the SRAM's only view is of that corner. Layout, netlists and parasitics do not depend on the SRAM's timing." \
 	--note "Supplies: VDD_AO feeds the top's cells and the four SRAMs (pin VDD), VDD_TX the eight tiles (pin VDD_TX), and VSS is common. The tiles' views are in the tse_tile folder beside this one."
 

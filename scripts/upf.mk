@@ -7,9 +7,13 @@ UPF_LIBS = $(call corner_libs,SS)
 upf_check = CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_UPF=$(3) CHECK_LIBS="$(UPF_LIBS)" \
 	$(if $(filter tse_top,$(1)),CHECK_PARTITION=tse_tile) $(call check_session,scripts/check_upf.tcl) > $(4) 2>&1
 
-# a bad case must fail with its line: $(call upf_bad,LEVEL,ODB,CASE,LINE)
+# A bad case is its level's own UPF with one edit, so that it follows every
+# change of that file; an edit that no longer applies fails the target. It
+# must fail with its line: $(call upf_bad,LEVEL,ODB,CASE,LINE)
 define upf_bad
-	! $(call upf_check,$(1),$(2),tests/cases/$(3).upf,$(UPF_CHECKS)/bad/$(3).log)
+	sed -f tests/cases/$(3).sed constraints/$(1).upf > $(UPF_CHECKS)/bad/$(3).upf
+	! cmp -s constraints/$(1).upf $(UPF_CHECKS)/bad/$(3).upf
+	! $(call upf_check,$(1),$(2),$(UPF_CHECKS)/bad/$(3).upf,$(UPF_CHECKS)/bad/$(3).log)
 	grep '$(4)' $(UPF_CHECKS)/bad/$(3).log
 endef
 
@@ -28,6 +32,6 @@ check-upf-bad:
 	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_missing_isolation,^FAIL tse_top: 228 outputs of u_tile5 covered by no isolation strategy)
 	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_wrong_object,^FAIL tse_top: create_power_domain PD_TILE8: instance u_tile8 does not exist)
 	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_wrong_sense,^FAIL tse_top: ISO_TILE3: 228 clamps not held at 0 by _07004_ high)
-	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_unknown_command,^FAIL tse_top: .* line [0-9]*: invalid command name "set_port_attributes")
-	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_unparsed,^FAIL tse_top: .* line [0-9]*: unparsed to the end of the file)
+	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_unknown_command,^FAIL tse_top: .*upf_unknown_command.upf line [0-9]*: invalid command name "set_port_attributes")
+	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_unparsed,^FAIL tse_top: .*upf_unparsed.upf line [0-9]*: unparsed to the end of the file)
 	$(call upf_bad,tse_tile,$(TILE_CHECK_ODB),upf_tile_wrong_supply,^FAIL tse_tile: supply port VDD_AO is not a supply port of tse_tile)

@@ -16,8 +16,14 @@ BENCH_CELLS := $(firstword $(wildcard tb/models/icg_cell.sv) $(BENCH_DIR)/models
 BENCH_RUNS := test=workload test=idle test=preamble test=sts test=offsets test=packets test=streams \
 	test=ahb test=resets test=sweep test=power test=resets,seed=2
 
-BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	--top-module tse_tb -Mdir $(BENCH_DIR)/obj
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tse_tb
+
+# the bench with the probe, from the RTL files given, into a folder: $(call bench_compile,RTL,FOLDER)
+define bench_compile
+	mkdir -p $(2)
+	verilator $(BENCH_FLAGS) -Mdir $(2)/obj $(1) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES) $(BENCH_PROBES) \
+		> $(2)/build.log 2>&1 || (tail -40 $(2)/build.log; exit 1)
+endef
 
 # one run: plusargs from the entry, log beside the binary, pass only on a last line of BENCH PASS
 # (the simulator's own report lines after it start with a dash)
@@ -34,9 +40,7 @@ BENCH_ONE = log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES) $(BENCH_PROBES)
-	mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_MODEL) $(BENCH_SOURCES) $(BENCH_PROBES) \
-		> $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+	$(call bench_compile,$(BENCH_RTL),$(BENCH_DIR))
 
 bench: $(BENCH_BINARY)
 	@status=0; total_start=$$(date +%s.%N); \
@@ -63,8 +67,7 @@ bench-bad:
 	cp $(BENCH_RTL) $(BENCH_BAD_DIR)/rtl/
 	sed -i -f tests/cases/tile_clock_held_open.sed $(BENCH_BAD_DIR)/rtl/tse_cfg_cdc.sv
 	! cmp -s rtl/tse_cfg_cdc.sv $(BENCH_BAD_DIR)/rtl/tse_cfg_cdc.sv
-	verilator $(subst $(BENCH_DIR)/obj,$(BENCH_BAD_DIR)/obj,$(BENCH_FLAGS)) $(BENCH_BAD_RTL) $(BENCH_CELLS) $(BENCH_MODEL) \
-		$(BENCH_SOURCES) $(BENCH_PROBES) > $(BENCH_BAD_DIR)/build.log 2>&1 || (tail -40 $(BENCH_BAD_DIR)/build.log; exit 1)
+	$(call bench_compile,$(BENCH_BAD_RTL),$(BENCH_BAD_DIR))
 	! $(BENCH_BAD_DIR)/obj/Vtse_tb +test=idle > $(BENCH_BAD_DIR)/idle.log 2>&1
 	grep -m1 'tile 5 clock gate: open in cycle [0-9]* more than 5 cycles after its last write or packet' $(BENCH_BAD_DIR)/idle.log
 	grep -q 'BENCH FAIL' $(BENCH_BAD_DIR)/idle.log

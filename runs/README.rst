@@ -238,6 +238,26 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - not read
      - ``shift_timing.rst``
+   * - scan_en with the functional budget in the flow's constraints
+     - top
+     - floorplan, stopped
+     - -590.9 (into u_tile0/scan_en)
+     - -4,727
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - ``shift_timing.rst``
+   * - rehearsal of make signoff, in a copy with stages built before
+     - both
+     - sign-off FAIL (crossings, record, levels), check-upf FAIL
+     - 73.2 and 21.1
+     - 0
+     - 5.9 and 8.5
+     - 0
+     - 0
+     - as the clean run
+     - ``clean_run.rst``
    * - clean run of release 1.0, tile sign-off 6
      - tile
      - sign-off, PASS

@@ -13,7 +13,7 @@ signoff run signoff/tse_tile.toml --release   SIGNOFF PASS tse_tile: 28 passed; 
 signoff run signoff/tse_top.toml --release    SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-Later commits change only documents and run records. Both levels are signed off: the sign-off command gives SIGNOFF PASS on tse_tile and tse_top, in the clean run and with the release bars, and every project check passes.
+Later commits change documents and run records, and one (ed83dd7) changes how the UPF bad cases and the bench's bad input are built, which touches no design input, view or figure; check-upf-bad, bench-bad, the bench and the hand-off were run again on the clean run's build with the same results. Both levels are signed off: the sign-off command gives SIGNOFF PASS on tse_tile and tse_top, in the clean run and with the release bars, and every project check passes.
 
 ## Targets and results
 

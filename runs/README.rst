@@ -299,4 +299,4 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 3,346.6 cells, 61.5%
      - ``release_1.0.rst``
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, and in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt`` and ``release_1.0.txt`` for the clean run and the release runs.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, and in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs.

@@ -205,6 +205,10 @@ Every register is 32 bits wide and is accessed only by 32-bit transfers (ahb_hsi
      - STS
      - RW, locked
      - [2:0] SEGMENTS, [15:8] LENGTH, [31:16] GAP
+   * - 0x0034
+     - CHAINS
+     - RW, locked
+     - [7:0] ENABLE, one bit per chain, reset to 0xFF (from release 1.1; see Chain enables)
    * - 0x0040 + 4c
      - DELAY0 to DELAY7
      - RW, locked
@@ -308,9 +312,24 @@ Starting a packet
 
 A write of START with GO at 1 is accepted (OKAY) only when all of these hold in its address phase: TX_UP is 1, TILES_READY is 1, BUSY is 0, and, when STS.SEGMENTS is not 0, KS_COMPLETE is 1 and KS_WORDS equals STS.SEGMENTS x (STS.LENGTH + 1). Otherwise it gets an ERROR response and changes nothing. A tlast that is accepted in the same cycle as the address phase is not yet counted. An accepted START sets BUSY and enters the command queue behind every earlier queued write.
 
-When START reaches the head of the queue with the tiles ready, the packet begins. The clk_tx domain takes the locked registers, the tile clocks and DAC rows of every chain open, and the first chip enters the broadcast registers 9 or 10 cycles after START reached the head. A START at the head waits while a packet, or the drain after an aborted packet, is still active. If the tiles are not ready at that point (a power-down was queued ahead of it), the START is dropped, REFUSED is set, BUSY falls, and no stream data is used.
+When START reaches the head of the queue with the tiles ready, the packet begins. The clk_tx domain takes the locked registers, the tile clocks and DAC rows of every enabled chain open (see Chain enables), and the first chip enters the broadcast registers 9 or 10 cycles after START reached the head. A START at the head waits while a packet, or the drain after an aborted packet, is still active. If the tiles are not ready at that point (a power-down was queued ahead of it), the START is dropped, REFUSED is set, BUSY falls, and no stream data is used.
 
 A packet of N chips drains in cycle TS_FIRST + 3(N - 1) + 144, 48 chip periods after its last chip, when every chain has sent the last sample that depends on it. DONE is then set and BUSY falls, and the tile clocks and DAC rows are gated again. A new START is accepted only after that, so a change of steering delays or offsets between packets drops and repeats no chip.
+
+Chain enables
+-------------
+
+Products with fewer than eight antennas leave chains unused. CHAINS.ENABLE (from release 1.1) has one bit per chain, and a chain whose bit is 0 takes no part in the packets that start while it is 0. CHAINS resets to 0xFF with hresetn, so that firmware that never writes it sees every chain as in release 1.0, and tx_resetn leaves it unchanged. It is locked like the packet registers: a write while BUSY is 1 (including the address phase behind an accepted START) gets ERROR and changes nothing, and a read returns the value at any time. Bits [31:8] read as zero.
+
+The packet takes ENABLE when its START leaves the command queue, together with the other locked registers. For the whole packet, up to the gating of the clocks after DONE or after the drain of an aborted packet, a chain whose bit was 0:
+
+- keeps its 224 DAC lanes at zero, because its DAC row takes no clock edge while the packet is open and holds the zero of the last packet, reset or abort,
+- keeps its tile clock gated, except to finish an OFFSET or COEF write that was executed before the START (at most five cycles, all before the packet's first chip reaches the chain),
+- keeps its steering delay, offset and coefficients for later packets.
+
+A chain whose bit was 1 gives exactly the samples, latency (6 cycles at offset 0) and timing of release 1.0, whatever the other chains do. OFFSET and COEF writes, COEF_VALID, the power sequence, the clamps and the stream inputs behave for every chain as without CHAINS, whether the chain is enabled or not.
+
+A START with ENABLE at 0x00 is accepted under the usual conditions and runs a whole packet: it takes the MAC words and the keystream, sets TS_FIRST, TS_RMARKER, DONE and any stream event, and BUSY falls as usual, but every DAC lane stays zero and no tile clock or DAC row opens. A chain that is enabled again after packets without it gives exactly the samples of release 1.0 in its first packet, because its FIR window and its steering delay line were left drained with zero chips at the end of its last packet, and neither takes a chip while the chain is out.
 
 MAC stream
 ----------
@@ -435,6 +454,8 @@ Orders of requests
      - every coefficient is placed with the offset written before it; COEF_VALID falls
    * - locked register write against a packet
      - ERROR while BUSY
+   * - CHAINS write against a packet
+     - ERROR while BUSY; the running packet keeps the enables it started with
    * - STS stream write against prefetch
      - the stream is held off (sts_tready low) until the stored keystream has been read out
    * - START against a stream tlast in the same cycle

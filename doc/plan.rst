@@ -297,3 +297,52 @@ Test
 ----
 
 Every functional flop is a scan flop (SDFH, which inverts), the power controller's too. Chains of at most about 2,000 flops stay within one clock domain and one supply. Each tile has four chains on its own scan ports, brought to the top's scan ports through the clamps. No chain ends on a synchronizer's first stage. The reset synchronizers and the SRAMs are outside the chains, and test_mode bypasses the reset synchronizers.
+
+Chain enables (release 1.1)
+---------------------------
+
+Release 1.1 adds CHAINS (interface specification, Chain enables) to the routed, signed-off tse_top of release 1.0 as a functional ECO. The tile and its views are those of release 1.0. The RTL, constraints and flow scripts of release 1.0 stay as they are, so make still rebuilds its databases and its sign-off still runs on them. The changes are patches in eco/ (reference model, RTL, testbench, constraints of the ECO top, UPF, in that order) that the build applies to a copy of the project, and the layout change is a script on release 1.0's final database.
+
+The RTL change is written so that each new function sits beside the old one, and the ECO adds exactly that logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - tse_ahb_regs
+     - CHAINS is decoded beside the register map (ahb_haddr 0x0034 with a word size). Such a transfer, unless it is a write while busy_now, goes to PHASE_ACCESS where release 1.0 gave PHASE_ERROR_FIRST. A new address-phase flop chains_selected marks it, the register chains (reset to ones) takes its write, and its value is ORed into ahb_hrdata[7:0] for its read.
+   * - tse_cfg_cdc
+     - packet_chains takes chains on clk_tx when the START command leaves the queue (start_pop, while the crossing is out of reset), one cycle before packet_open rises.
+   * - tse_power_ctrl
+     - In ON, a tile clock enable is the chain's write request, or the open packet and the chain's packet_chains bit.
+   * - tse_top
+     - Each DAC row's clock gate also needs the chain's packet_chains bit or a closed packet. The clamp enable is the top-level net tile_clamp_open, high while the clamps are open.
+
+The ECO stage finds every point that it connects to by query: registers by their instance names, which synthesis and layout keep, pins by their cell's pin names and ports by name. It uses no name that synthesis made up. In the final database each endpoint changes as follows (a register's value is the complement of its QN, since every flop is a scan flop):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - new function
+   * - u_ahb_regs.phase D
+     - PHASE_ACCESS when chains_taken, else the old function. chains_taken is the address phase of CHAINS with hresetn high, unless ahb_hwrite and busy_now. busy_now is busy or a START pushed in this cycle, and the push is rebuilt as a change of the command queue's write count bit 0 (its D pin against its output) while the queue's write side is out of reset, with selected at REG_START.
+   * - u_ahb_regs.chains_selected, u_ahb_regs.chains[7:0]
+     - new flops on hclk
+   * - ahb_hrdata[7:0]
+     - the old driver ORed with read_access, chains_selected and the chains bit
+   * - u_cfg_cdc.packet_chains[7:0]
+     - new flops on clk_tx, loaded when the D pin of u_cfg_cdc.start_pending is high (start_pop while the crossing is out of reset)
+   * - u_power_ctrl.tile_clock_enable[c] D
+     - the old function AND (request or packet_chains bit or NOT (packet_open AND the D pin of u_power_ctrl.tiles_ready)). In ON the D pin of tiles_ready is high and this gives request OR (packet_open AND packet_chains bit). In RESET and RELEASE it is low and the enable stays high. Elsewhere the old function is already low.
+   * - g_chain[c].u_dac_gate ENA
+     - the old enable AND (packet_chains bit OR NOT packet_open)
+   * - the clamp enable
+     - renamed tile_clamp_open. It is found as the root, behind its buffers, of the clamp enable of scan_out[0].
+
+This is about 17 scan flops and 80 gates. The new flops take the clock net and scan enable net of a flop of their own clock nearby and are stitched into that flop's scan chain right behind it, so the chain grows by one flop each. The new cells are placed beside the cells that they connect to and legalized with every cell of the start database locked. Global routing is incremental, the wires of every net whose pins changed are removed and routed again, and timing repair may touch only those nets, each repair being reported.
+
+The crossing of chains into packet_chains is held data like the other locked registers: CHAINS cannot change from the accepted START until BUSY falls, and start_pop follows the START's entry through the command queue's synchronized write pointer, at least two clk_tx cycles after CHAINS last changed. A disabled chain's DAC row needs no clear of its own, because its register only ever takes the zero of a reset, an abort or the end of a drained packet while the chain is out. All new cells are in the always-on domain, and no tile output gains a path that bypasses the clamps.
+
+The ECO top has its own sign-off configuration with the same limits. Its [frozen] table starts from release 1.0's final DEF and keeps ports, pins, pin order, outline, placement and the clock tree, with the new flops listed as the clock tree's only new sinks. Its equivalence reference is the patched RTL, synthesized in the copy with the settings of release 1.0.

@@ -34,8 +34,8 @@ tse_top_MACRO_FAST_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_FI
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile eco-tile views-tile \
 	synth-top floorplan-top place-top cts-top route-top final-top eco-top views-top handoff \
-	check-floorplan check-floorplan-bad check-flow check-flow-bad \
-	ci-flow early clock-report spine-trial pictures clean-tile clean-top
+	check-floorplan check-floorplan-bad check-flow check-flow-bad exception-report exception-report-bad \
+	ci-flow early clock-report pictures clean-tile clean-top
 
 all: views-tile views-top
 
@@ -245,6 +245,25 @@ clock-report: eco-top
 		(tail -20 build/flow/clock_report.txt; false)
 	grep "^dac row\|^tile registers\|^north strip\|slack (" build/flow/clock_report.txt
 
+# endpoints that each path exception of the top covers in each mode, on its final database
+EXCEPTIONS := build/checks/exceptions
+
+exception-report:
+	mkdir -p $(EXCEPTIONS)
+	@status=0; for mode in func tiles_off shift; do \
+		EXCEPTION_OUT=$(EXCEPTIONS) $(call routed_session,tse_top,scripts/exception_report.tcl,$$mode) \
+			> $(EXCEPTIONS)/$$mode.log 2>&1 || status=1; \
+		grep -h "endpoints, \|unconstrained endpoints\|worst slack\|^FAIL\|^Error\|^exception_report" $(EXCEPTIONS)/$$mode.log; \
+	done; exit $$status
+
+# a false path inside clk_tx and a name that the netlist lacks must fail
+exception-report-bad:
+	mkdir -p $(EXCEPTIONS)/bad
+	CHECK_SPOIL=tests/cases/exception_inside_clock.tcl EXCEPTION_OUT=$(EXCEPTIONS)/bad \
+		$(call routed_session,tse_top,scripts/exception_report.tcl,func) > $(EXCEPTIONS)/bad/func.log 2>&1; test $$? -eq 1
+	grep "^FAIL .*set_false_path covers [0-9]* paths between registers of one clock" $(EXCEPTIONS)/bad/func.log
+	grep "^FAIL constraints of func: get_pins u_no_such_unit/D matches nothing" $(EXCEPTIONS)/bad/func.log
+
 ci-flow: check-flow check-floorplan check-floorplan-bad check-flow-bad early clock-report
 
 # pictures of the final layouts, drawn by OpenROAD from their DEF
@@ -256,12 +275,6 @@ pictures: views-tile eco-top
 	mkdir -p build/flow doc/images
 	$(call picture,tse_tile,$(TILE_FINAL)/6_final.def,,320)
 	$(call picture,tse_top,$(TOP_FINAL)/6_final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_FINAL)/tse_tile.lef,960)
-
-# the clk_tx spine and DAC row on the placed top, before the clock tree
-spine-trial: place-top
-	mkdir -p build/flow
-	$(call layout_session,tse_top,flow/tse_top/spine_trial.tcl,) > build/flow/spine_trial.txt 2>&1 || (tail -20 build/flow/spine_trial.txt; false)
-	grep "^DAC row\|VIOLATED\|MET" build/flow/spine_trial.txt
 
 clean-tile:
 	rm -rf build/tse_tile

@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before any design work, by readin
      - Insertion to the farthest DAC register (about 240 ps) plus clock to output and port buffer missed the 300 ps DAC budget by about 15 ps, and balancing the DAC row to the tiles added 120 ps more.
      - high
      - Insertion to the farthest DAC register budgeted at 220 ps at SS, the launch path in SLVT, the DAC row kept out of balancing against the tiles.
-     - sign-off timing of tse_top in the clean run of release 1.0 (DAC ports met from the clk_tx pin at SS and FF in func, tiles_off and shift, 21.1 ps at SS), make clock-report in that run (insertion 204.9 to 216.2 ps at SS), make spine-trial at placement, make check-flat-timing (every mode)
+     - sign-off timing of tse_top in the clean run of release 1.0 (DAC ports met from the clk_tx pin at SS and FF in func, tiles_off and shift, 21.1 ps at SS), make clock-report in that run (insertion 204.9 to 216.2 ps at SS), a trial of the spine at placement in release 1.0, whose script was removed later (run record Top clock trees), make check-flat-timing (every mode)
    * - R4
      - A reset of one domain alone left the other half of each crossing in its old state, so the MAC FIFO replayed stale words and keystream words were sent twice.
      - high
@@ -102,3 +102,48 @@ The plan was reviewed against the requirements before any design work, by readin
      - medium
      - OFFSET and COEF writes get ERROR from an accepted START until the packet has drained, and the START travels through the same queue as the writes.
      - tb +test=packets (OFFSET and COEF writes during a packet refused, waveform unchanged)
+
+Release 1.1
+-----------
+
+The chain enables of release 1.1 and their ECO were reviewed in the same way, from the interface specification and the plan's section Chain enables (release 1.1), against the RTL of release 1.0, before the RTL patch took its final form. The cases worked through were a chain disabled amid coefficient writes and enabled again, START with ENABLE at 0x00, power-down queued behind a packet and the rail lost during one, the AHB corner cases of a locked register, the crossing into clk_tx, scan and isolation of the new cells, and the timing of the changed clock-gate enables. The testbench's writer added the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A disabled chain's tile could take chips and keep them: with the rail lost during a packet and PWR written again, RESET and RELEASE clock every tile while chips still pass, and after an hresetn abort a queued OFFSET or COEF write clocks the tile during the drain. The chain's first packet after it is enabled again then carried stale terms.
+     - high
+     - The broadcast pulse and polarity registers of a chain left out of the packet are held at zero (tse_steer), so its tile only ever takes zero chips.
+     - tb +test=chains (both sequences, then the chain checked against the model), bad case eco_steer_not_gated fails it
+   * - E2
+     - hresetn asserted within about 0.6 ns after a START push returns CHAINS to ones while the START can still leave the queue, so packet_chains may sample a changing value.
+     - medium
+     - None in logic. The crossing reset cancels that START a cycle later with the DAC rows cleared, so the packet sends nothing. The argument stands in the plan.
+     - not simulated, listed as open in the README
+   * - E3
+     - "A flop of its own clock nearby" allowed a gated branch (clock_packet, a DAC row, clock_sts), where CHAINS writes or the capture at start_pop would be lost, and stitching behind a chain's last flop would move its end off the DAC row.
+     - medium
+     - The new flops take the clock, scan enable and chain position of named flops on the ungated trees (u_ahb_regs.write on hclk, u_cfg_cdc.start_pending on clock_direct), and the ECO stage stops if either drives no scan input directly.
+     - ECO stage log, make check-scan on the ECO netlist (every chain flushed), sign-off equivalence and crossings of tse_top_eco
+   * - E4
+     - The DAC row gates' enables carry the top's worst internal path of release 1.0 (56.2 ps at SS), and the ECO puts a gate on each of them and eight new nets of about 380 um from the north strip.
+     - medium
+     - One SLVT AND gate for each row, placed ahead of the buffers that serve that gate alone. Repair may only size new cells and buffer the nets they touch, and the ECO stage stops if a start cell changes.
+     - sign-off timing of tse_top_eco, ECO stage log (each repair), run record of the ECO
+   * - E5
+     - Fill cells cover every free site of the start database, so no new cell could be legalized with all start cells locked.
+     - medium
+     - The ECO stage removes the fill, legalizes the new cells with every other start cell locked, and fills again.
+     - ECO stage log (no start cell moved), sign-off frozen check of tse_top_eco
+   * - E6
+     - The specification said that no tile clock opens in a packet with ENABLE at 0x00 and that a disabled chain's steering line takes no chip, and it left out RESET and RELEASE and writes during an abort drain. It still gave the throughput and latency for every chain, and said that hresetn clears every hclk register.
+     - low
+     - The specification was reworded for each.
+     - tb +test=chains with the gate probe of make bench (its exemptions follow the wording)

@@ -117,7 +117,7 @@ Each chain shapes its chips with a polyphase FIR of FIR_SPAN taps at 48 samples 
 
 with m = i and p = t - off_c when t is at least off_c, and m = i - 1 and p = t - off_c + 48 otherwise. sat() limits the exact sum to the range -8192 to 8191. No rounding is needed because every term is a whole coefficient.
 
-Sample t of chip period i of chain c leaves on lane t mod 16 of dacc_data in cycle TS_FIRST + 3(i + d_c) + 6 + (t div 16). At offset 0 the chip-to-DAC latency from the broadcast register to the DAC port is therefore 6 cycles for every chain, packet and span, and each sample of offset adds one sample time. At offset 47 the first sample of a chip leaves 8 cycles and 15 lanes after the broadcast register. Outside a packet every lane reads zero. The throughput is 16 samples per cycle on every chain for as long as the packet lasts.
+Sample t of chip period i of chain c leaves on lane t mod 16 of dacc_data in cycle TS_FIRST + 3(i + d_c) + 6 + (t div 16). At offset 0 the chip-to-DAC latency from the broadcast register to the DAC port is therefore 6 cycles for every enabled chain, packet and span, and each sample of offset adds one sample time. At offset 47 the first sample of a chip leaves 8 cycles and 15 lanes after the broadcast register. Outside a packet every lane reads zero. The throughput is 16 samples per cycle on every enabled chain (see Chain enables) for as long as the packet lasts.
 
 Packet format
 -------------
@@ -321,15 +321,16 @@ Chain enables
 
 Products with fewer than eight antennas leave chains unused. CHAINS.ENABLE (from release 1.1) has one bit per chain, and a chain whose bit is 0 takes no part in the packets that start while it is 0. CHAINS resets to 0xFF with hresetn, so that firmware that never writes it sees every chain as in release 1.0, and tx_resetn leaves it unchanged. It is locked like the packet registers: a write while BUSY is 1 (including the address phase behind an accepted START) gets ERROR and changes nothing, and a read returns the value at any time. Bits [31:8] read as zero.
 
-The packet takes ENABLE when its START leaves the command queue, together with the other locked registers. For the whole packet, up to the gating of the clocks after DONE or after the drain of an aborted packet, a chain whose bit was 0:
+The packet takes ENABLE when its START leaves the command queue, together with the other locked registers. From then until the clocks are gated after DONE, or after the drain of an aborted packet, a chain whose bit was 0:
 
-- keeps its 224 DAC lanes at zero, because its DAC row takes no clock edge while the packet is open and holds the zero of the last packet, reset or abort,
-- keeps its tile clock gated, except to finish an OFFSET or COEF write that was executed before the START (at most five cycles, all before the packet's first chip reaches the chain),
+- keeps its 224 DAC lanes at zero, because its DAC row takes no clock edge and holds the zero of the last packet, reset or abort,
+- keeps its tile clock gated, except to finish an OFFSET or COEF write that was executed before the START (at most five cycles, all before the packet's first chip reaches the chain), for a write executed during the drain of an aborted packet, and in the power controller's RESET and RELEASE states, which run every tile clock,
+- sees only zero chips in its broadcast register, so that its tile takes nothing but zero chips whenever it is clocked,
 - keeps its steering delay, offset and coefficients for later packets.
 
 A chain whose bit was 1 gives exactly the samples, latency (6 cycles at offset 0) and timing of release 1.0, whatever the other chains do. OFFSET and COEF writes, COEF_VALID, the power sequence, the clamps and the stream inputs behave for every chain as without CHAINS, whether the chain is enabled or not.
 
-A START with ENABLE at 0x00 is accepted under the usual conditions and runs a whole packet: it takes the MAC words and the keystream, sets TS_FIRST, TS_RMARKER, DONE and any stream event, and BUSY falls as usual, but every DAC lane stays zero and no tile clock or DAC row opens. A chain that is enabled again after packets without it gives exactly the samples of release 1.0 in its first packet, because its FIR window and its steering delay line were left drained with zero chips at the end of its last packet, and neither takes a chip while the chain is out.
+A START with ENABLE at 0x00 is accepted under the usual conditions and runs a whole packet: it takes the MAC words and the keystream, sets TS_FIRST, TS_RMARKER, DONE and any stream event, and BUSY falls as usual, but every DAC lane stays zero, no DAC row opens, and tile clocks open only for the cases listed above. A chain that is enabled again after packets without it gives exactly the samples of release 1.0 in its first packet, because its FIR window holds only zero chips: those of the drain at the end of its last packet, or those that its broadcast register gave while it was out.
 
 MAC stream
 ----------
@@ -416,7 +417,7 @@ Resets
      - keeps
    * - hresetn
      - 8 hclk cycles
-     - every hclk register, the hclk half of every crossing, the keystream buffer, the command queue, BUSY, COEF_VALID, IRQ_STATUS
+     - every hclk register (CHAINS to 0xFF, the rest to zero), the hclk half of every crossing, the keystream buffer, the command queue, BUSY, COEF_VALID, IRQ_STATUS
      - the tiles' power state and contents
    * - tx_resetn
      - 32 clk_tx cycles

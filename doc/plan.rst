@@ -90,6 +90,51 @@ Some paths are left untimed on purpose:
 - Hold is not checked between clk_tx and hclk, or on pwr_tx_good, tx_resetn and pwr_tx_req, which are asynchronous and bounded by set_max_delay.
 - test_mode is never timed. It is a static pin, set before the scan test and held throughout.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The top's path exceptions are listed below with the endpoints that each one covers on the final top of release 1.0 at SS. An endpoint is counted when a path selected by the exception's -from, -through and -to ends there, and a set_max_delay covers the same endpoints as the set_false_path -hold on the same points. No exception covers a path between two registers of one clock, because each one runs from one clock to the other, starts at an asynchronous input or ends at pwr_tx_req. The tile has no path exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - endpoints
+     - reason
+   * - set_max_delay -ignore_clock_latency 667.735 ps from clk_tx to hclk, set_false_path -hold on the same paths
+     - func, tiles_off
+     - 87
+     - first stages of the synchronizers into hclk (23), timestamps held for an event toggle (64)
+   * - the same from hclk to clk_tx
+     - func, tiles_off
+     - 457
+     - first stages of the synchronizers into clk_tx (12), packet configuration taken at START (382), command and stream FIFO words read after the synchronized write pointer (63)
+   * - set_max_delay -ignore_clock_latency 1917.735 ps from hresetn to clk_tx
+     - func, tiles_off
+     - 1
+     - the clk_tx synchronizer of hresetn, after the 1.25 ns AHB-Lite budget
+   * - set_max_delay 667.735 ps from pwr_tx_good and tx_resetn, set_false_path -hold on the same paths
+     - func, tiles_off
+     - 2,544 in func, 752 in tiles_off, 3 from release 1.1
+     - u_power_ctrl.u_good_sync and both stages of u_tx_reset_sync. The other endpoints are reached only through the redundant third term of the test-mode bypass that synthesis built after u_tx_reset_sync, which test_mode at 0 holds off.
+   * - set_max_delay -ignore_clock_latency 667.735 ps to pwr_tx_req, set_false_path -hold on the same paths
+     - func, tiles_off
+     - 1
+     - the PMIC samples pwr_tx_req asynchronously
+   * - set_max_delay -ignore_clock_latency 10 ns between clk_tx and hclk both ways, set_false_path -hold on the same paths
+     - shift
+     - 1,649 into hclk and 3,164 into clk_tx, 87 and 457 from release 1.1
+     - the functional crossings above, at the shift period. The other 4,269 are scan enable pins that scan_en reaches through its budget on the other clock.
+   * - set_max_delay 10 ns from pwr_tx_good and tx_resetn, set_false_path -hold on the same paths
+     - shift
+     - 2,576
+     - test_mode bypasses the reset synchronizer and opens the clamps on the raw pwr_tx_good, so both reach every clk_tx register and the tiles' scan outputs directly. The tester holds them steady around every capture edge.
+
+Two exceptions of release 1.0 are wider than their reasons, and the ECO top of release 1.1 narrows them. The bound from pwr_tx_good and tx_resetn in func and tiles_off ends at the three synchronizer stages, so tx_resetn's paths through the bypass's redundant term are no longer timed in those modes. They are false while test_mode is 0, and shift mode bounds them. The crossings in shift start at the registers of each clock and at hresetn rather than at the clock, so scan_en is timed on both of its budgets into the scan enables of both clocks. Neither change moves the worst slack of any mode.
+
+The sign-off's exception count of 21 is these 15 constraint lines and its 6 lines of case analysis. Its excepted endpoints (23,698 in release 1.0) are the sum of each exception's endpoints in each mode, so an endpoint counts once for every exception and mode that covers it. Path exceptions cover 2,691 of the 10,916 timed endpoints in func, 899 of 9,161 in tiles_off and 6,991 of 15,182 in shift. In release 1.1 they cover 548 in func and in tiles_off and 2,722 in shift.
+
 Top units
 ---------
 
@@ -214,7 +259,7 @@ Each level's power intent is written in UPF, in constraints/tse_top.upf and cons
 
 ON is 0.63 V minimum, 0.70 V nominal and 0.77 V maximum, the voltages of the SS, TT and FF libraries, on both rails.
 
-Isolation strategy ISO_TILEc covers every output of u_tilec (224 sample bits and 4 scan outputs, 1,824 in all) with clamp value 0, location parent and supply set SS_AO. Its isolation signal is the clamp enable of the power controller at its low, closed level. The final netlist keeps only the complement of isolation_enable, under the synthesized name _07004_, so the top's file must be brought up to date after every synthesis of the top. use_interface_cell names AND2x2, AND2x4 and AND2x6 in LVT and SLVT, the clamp cells and the sizes that timing repair may give them. No UPF statement for isolation cells already in the design (set_isolation -instance) is taken by the layout tool, so the mapping onto tse_iso_clamp rests on the UPF check below. Synthesis merged the DAC register's clear into the enable of the sample clamps, which therefore take _07004_ through an AND gate, while the scan output clamps take it through buffers.
+Isolation strategy ISO_TILEc covers every output of u_tilec (224 sample bits and 4 scan outputs, 1,824 in all) with clamp value 0, location parent and supply set SS_AO. Its isolation signal is the clamp enable of the power controller at its low, closed level. The final netlist of release 1.0 keeps only the complement of isolation_enable, under the synthesized name _07004_, so the top's file must be brought up to date after every synthesis of the top, and the UPF check fails on that name because the RTL has no such net. Release 1.1 names the RTL's net tile_clamp_open instead, which is high while the clamps are open and which the ECO gives to the same net of the routed top. use_interface_cell names AND2x2, AND2x4 and AND2x6 in LVT and SLVT, the clamp cells and the sizes that timing repair may give them. No UPF statement for isolation cells already in the design (set_isolation -instance) is taken by the layout tool, so the mapping onto tse_iso_clamp rests on the UPF check below. Synthesis merged the DAC register's clear into the enable of the sample clamps, which therefore take the open level through an AND gate, while the scan output clamps take it through buffers.
 
 Readers
 ~~~~~~~
@@ -227,19 +272,20 @@ Readers
    * - layout flow
      - neither file. The tile is a hardened partition with its own grid, and the clamps are RTL logic, so a flow that read the UPF would insert a second set of isolation cells.
    * - UPF check (check-upf)
-     - both files, each on its level's final database
+     - both files, each on its level's final database and against the names of its RTL
    * - hand-off and chip integration
      - both files, beside the views of each level. The top's file gives the domains, supply states and tile isolation of the block, and the tile's file describes the tile on its own.
 
 The UPF check runs each file through read_upf in the layout tool, which must take it without an error or warning, and reads it once more itself. Its own reading knows only the commands and options of the two files and fails on any other command, option or unparsed line. It fails when:
 
 - a supply port, supply net, instance, pin, port or isolation signal that the file names is not in the netlist,
+- an instance, pin or isolation signal that the file names is no cell or wire of the level's top module in the RTL, which Yosys elaborates with read_slang, keeping the hierarchy (a pin counts by its instance, and supplies are left out because the RTL has none),
 - read_upf holds other domains or isolation strategies than the file,
 - an instance's supply pins are not on the supply set of its domain,
 - a tile output is covered by no isolation strategy,
 - a covered output reaches, through buffers, anything but an AND gate of the strategy's cells on VDD_AO whose other input the isolation signal holds at 0.
 
-check-upf-bad shows it failing on a missing strategy, an instance that does not exist, the wrong isolation level, an unknown command, an unparsed line and a supply port that the tile lacks.
+check-upf-bad shows it failing on a missing strategy, an instance that does not exist, the wrong isolation level, an unknown command, an unparsed line, a supply pin named by the synthesized name of its flop and a supply port that the tile lacks.
 
 The layout tool's read_upf takes every statement of both files, but checks none of the names in them. OpenROAD's own read_upf (26Q2) refuses both files at their first line. It knows domains without supply sets, isolation without supply sets, interface cells and level shifters, and none of the supply, state or retention commands.
 
@@ -269,7 +315,7 @@ The first synthesis gave far fewer cells than the estimate. At FIR_SPAN 7, the l
      - 96,960.0
      - 5.0
 
-The tile's placed cells fill 69.4% of its core with the taps, and the channels between tiles are 9.9 um.
+The 68% is held on the placed tile, whose cells and taps fill 66.7% of the 6,042 um2 core (3,999.4 and 30.3 um2), and the floorplan check allows 4 points either way. The clock tree and the repair after placement add 1,569 cells and 164.3 um2, so the final tile fills 69.4% of its core with the taps (4,163.7 um2 of cells, fill aside), which the sign-off reports but does not hold to 68%. The channels between tiles are 9.936 um.
 
 - Tiles stand in one row along the south edge. The 16 lanes are columns in lane order, west to east, each above its 14 output pins. Inputs are on the north edge, outputs on the south edge, and the clock pin at the south edge centre, all on M5.
 - The south band holds the tile clock gates, the clamps, the DAC output registers and the clk_tx spine. DAC pins sit directly under their lanes, 224 pins in 79 um at a pitch of about 0.35 um (seven M5 tracks).
@@ -301,7 +347,7 @@ Every functional flop is a scan flop (SDFH, which inverts), the power controller
 Chain enables (release 1.1)
 ---------------------------
 
-Release 1.1 adds CHAINS (interface specification, Chain enables) to the routed, signed-off tse_top of release 1.0 as a functional ECO. The tile and its views are those of release 1.0. The RTL, constraints and flow scripts of release 1.0 stay as they are, so make still rebuilds its databases and its sign-off still runs on them. The changes are patches in eco/ (reference model, RTL, testbench, constraints of the ECO top, UPF, in that order) that the build applies to a copy of the project, and the layout change is a script on release 1.0's final database.
+Release 1.1 adds CHAINS (interface specification, Chain enables) to the routed, signed-off tse_top of release 1.0 as a functional ECO. The tile and its views are those of release 1.0. The RTL, constraints and flow scripts of release 1.0 stay as they are, so make still rebuilds its databases and its sign-off still runs on them. The changes are patches in eco/ (reference model, RTL, testbench, constraints of the ECO top, UPF, in that order) that the build applies to a copy of the project, and the layout change is a script on release 1.0's final database (eco/chains.tcl).
 
 The RTL change is written so that each new function sits beside the old one, and the ECO adds exactly that logic:
 
@@ -314,6 +360,8 @@ The RTL change is written so that each new function sits beside the old one, and
      - CHAINS is decoded beside the register map (ahb_haddr 0x0034 with a word size). Such a transfer, unless it is a write while busy_now, goes to PHASE_ACCESS where release 1.0 gave PHASE_ERROR_FIRST. A new address-phase flop chains_selected marks it, the register chains (reset to ones) takes its write, and its value is ORed into ahb_hrdata[7:0] for its read.
    * - tse_cfg_cdc
      - packet_chains takes chains on clk_tx when the START command leaves the queue (start_pop, while the crossing is out of reset), one cycle before packet_open rises.
+   * - tse_steer
+     - The broadcast pulse and polarity registers of a chain whose packet_chains bit is 0 are held at zero.
    * - tse_power_ctrl
      - In ON, a tile clock enable is the chain's write request, or the open packet and the chain's packet_chains bit.
    * - tse_top
@@ -334,15 +382,23 @@ The ECO stage finds every point that it connects to by query: registers by their
      - the old driver ORed with read_access, chains_selected and the chains bit
    * - u_cfg_cdc.packet_chains[7:0]
      - new flops on clk_tx, loaded when the D pin of u_cfg_cdc.start_pending is high (start_pop while the crossing is out of reset)
+   * - u_steer.bcast_pulse[c] D, u_steer.bcast_negative[c] D
+     - the old function AND the packet_chains bit
    * - u_power_ctrl.tile_clock_enable[c] D
      - the old function AND (request or packet_chains bit or NOT (packet_open AND the D pin of u_power_ctrl.tiles_ready)). In ON the D pin of tiles_ready is high and this gives request OR (packet_open AND packet_chains bit). In RESET and RELEASE it is low and the enable stays high. Elsewhere the old function is already low.
    * - g_chain[c].u_dac_gate ENA
-     - the old enable AND (packet_chains bit OR NOT packet_open)
+     - the old enable AND (packet_chains bit OR NOT packet_open), inserted ahead of the buffers that serve this gate alone
    * - the clamp enable
      - renamed tile_clamp_open. It is found as the root, behind its buffers, of the clamp enable of scan_out[0].
 
-This is about 17 scan flops and 80 gates. The new flops take the clock net and scan enable net of a flop of their own clock nearby and are stitched into that flop's scan chain right behind it, so the chain grows by one flop each. The new cells are placed beside the cells that they connect to and legalized with every cell of the start database locked. Global routing is incremental, the wires of every net whose pins changed are removed and routed again, and timing repair may touch only those nets, each repair being reported.
+New flops take the clock and scan enable of a named flop of their own clock and follow it in its scan chain: the nine hclk flops u_ahb_regs.write on the ungated hclk tree, the eight clk_tx flops u_cfg_cdc.start_pending on the ungated clock_direct tree. Neither ends a chain, and the stage stops if either drove no scan input directly. The clk_tx chain on scan_out[32] and the hclk chain on scan_out[34] therefore grow by eight and nine flops.
 
-The crossing of chains into packet_chains is held data like the other locked registers: CHAINS cannot change from the accepted START until BUSY falls, and start_pop follows the START's entry through the command queue's synchronized write pointer, at least two clk_tx cycles after CHAINS last changed. A disabled chain's DAC row needs no clear of its own, because its register only ever takes the zero of a reset, an abort or the end of a drained packet while the chain is out. All new cells are in the always-on domain, and no tile output gains a path that bypasses the clamps.
+Fill cells cover every free site of the start database, so the stage removes them first and inserts them again at the end. Each new cell starts at a cell of the start database that it connects to (the flop that it feeds, or its anchor) and is legalized with every other cell locked. Timing repair then runs with every cell and net of the start database set dont_touch, so it can only size the new cells and buffer the nets that they touch, and the stage stops if a cell of the start database changed its size or place. Global routing is incremental, the wires of every net on a new or repair cell are removed and routed again, and each repair is written to the stage's log.
 
-The ECO top has its own sign-off configuration with the same limits. Its [frozen] table starts from release 1.0's final DEF and keeps ports, pins, pin order, outline, placement and the clock tree, with the new flops listed as the clock tree's only new sinks. Its equivalence reference is the patched RTL, synthesized in the copy with the settings of release 1.0.
+The DAC row gates' enables are the tightest of the new endpoints. In release 1.0 they had 56.2 to 195.8 ps of setup slack at SS (the worst internal clk_tx path of the top), because the shared enable comes from the north strip through five or six buffers, and the gates are clocked early from the spine. The ECO adds one SLVT AND gate to each, placed ahead of the buffers that serve that gate alone, so that the old path gains one gate and no wire, and the chain's term reaches it on a net of its own from the north strip.
+
+The crossing of chains into packet_chains is held data like the other locked registers: CHAINS cannot change from the accepted START until BUSY falls, and start_pop follows the START's entry through the command queue's synchronized write pointer, at least two clk_tx cycles after CHAINS last changed. The exception is hresetn asserted within about 0.6 ns after a START is pushed: CHAINS then returns to ones while the START can still leave the queue before the clk_tx side sees hclk_down, so packet_chains may sample it as it changes. The crossing reset cancels that START one cycle later and the DAC rows are cleared, so the only effect is a possibly metastable enable on the chains' clock gates for a cycle, in a packet that sends nothing. This case is argued here and not simulated.
+
+A disabled chain's DAC row needs no clear of its own, because its register only ever takes the zero of a reset, an abort or the end of a drained packet while the chain is out. All new cells are in the always-on domain, and no tile output gains a path that bypasses the clamps.
+
+The ECO top has its own sign-off configuration (signoff/tse_top_eco.toml) with the same limits. Its [frozen] table starts from release 1.0's final DEF and keeps ports, pins, pin order, outline, placement and the clock tree, with the new flops listed as the clock tree's only new sinks. Its equivalence reference is the patched RTL, synthesized in the copy with the settings of release 1.0.

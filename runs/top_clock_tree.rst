@@ -1,7 +1,7 @@
 Top clock trees
 ===============
 
-The trial of the spine on the placed top (``make spine-trial``) gave 231 to 239 ps of insertion at SS to the DAC registers, against the budget of 220 ps, most of the excess in the root's first stage. The trees are now built in the flow itself, before the tree builder, by ``flow/tse_top/clock_tree.tcl``:
+A trial of the spine on the placed top of release 1.0 gave 231 to 239 ps of insertion at SS to the DAC registers, against the budget of 220 ps, most of the excess in the root's first stage. That trial's script and make target were removed later, so its figures stand only in this record. The trees are now built in the flow itself, before the tree builder, by ``flow/tse_top/clock_tree.tcl``:
 
 - the spine, a BUFx16f root at the clk_tx pin, one BUFx16f for each half of the band and one BUFx12f for each pair of chains, all SLVT;
 - for each chain a DAC gate (ICGx5 SLVT) and a tile gate (ICGx4 SLVT) under the middle of the tile, both on the spine;

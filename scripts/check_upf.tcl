@@ -32,6 +32,24 @@ if {![file readable $upf]} {
   exit 1
 }
 
+# cells and wires of the level's top module in the elaborated RTL
+set rtl_file [expr {[info exists ::env(CHECK_RTL_NAMES)] ? $::env(CHECK_RTL_NAMES) : ""}]
+set rtl_names {}
+if {$rtl_file eq "" || ![file readable $rtl_file]} {
+  fail "no list of the names in the RTL of $level ($rtl_file)"
+} else {
+  set stream [open $rtl_file]
+  foreach name [split [read $stream] "\n"] {
+    if {$name ne ""} {
+      dict set rtl_names $name 1
+    }
+  }
+  close $stream
+  if {[dict size $rtl_names] == 0} {
+    fail "the list of the names in the RTL of $level is empty ($rtl_file)"
+  }
+}
+
 # the layout tool's reading
 set messages ""
 if {[catch {with_output_to_variable messages {read_upf -file $upf}} error]} {
@@ -99,6 +117,21 @@ proc signal_net {name} {
     return [[lindex $pins 0] getNet]
   }
   return NULL
+}
+
+# A design object that the file names must be a cell or wire of the RTL's
+# top module, so that the file follows no name that synthesis made up. A
+# pin counts by its instance and a bus bit by its bus.
+set foreign {}
+proc from_rtl {name kind owner} {
+  if {$name eq "."} {
+    return
+  }
+  set base [lindex [split $name /] 0]
+  regsub {\[[0-9]+\]$} $base {} bus
+  if {![dict exists $::rtl_names $base] && ![dict exists $::rtl_names $bus]} {
+    dict lappend ::foreign $name $kind $owner
+  }
 }
 
 proc net_name {net} {
@@ -365,6 +398,7 @@ proc read_connect_supply_net {name given} {
       set net [[$block findBTerm $port] getNet]
     } elseif {[llength [find_pins $port]] == 1} {
       set net [[lindex [find_pins $port] 0] getNet]
+      from_rtl $port port $name
     } else {
       fail "connect_supply_net $name: port $port does not exist"
       continue
@@ -397,6 +431,7 @@ proc read_create_power_domain {name given} {
     if {$element ne "." && [$block findInst $element] eq "NULL"} {
       fail "create_power_domain $name: instance $element does not exist"
     }
+    from_rtl $element element $name
     dict for {domain record} $::domains {
       if {$element in [dict get $record elements]} {
         fail "create_power_domain $name: $element is already in $domain"
@@ -471,6 +506,7 @@ proc read_set_isolation {name given} {
   if {[signal_net $signal] eq "NULL"} {
     fail "set_isolation $name: isolation signal $signal does not exist"
   }
+  from_rtl $signal "isolation signal" $name
   if {[dict exists $given -isolation_supply_set] && ![dict exists $::supply_sets [dict get $given -isolation_supply_set]]} {
     fail "set_isolation $name: supply set [dict get $given -isolation_supply_set] is not declared"
   }
@@ -479,6 +515,7 @@ proc read_set_isolation {name given} {
       if {[object_kind $element] eq ""} {
         fail "set_isolation $name: element $element does not exist"
       }
+      from_rtl $element element $name
     }
   }
   dict set ::isolations $name $given
@@ -508,6 +545,7 @@ proc read_strategy {command name given} {
       if {[object_kind $element] eq ""} {
         fail "$command $name: element $element does not exist"
       }
+      from_rtl $element element $name
     }
   }
 }
@@ -557,6 +595,16 @@ foreach line [split $text "\n"] {
 }
 if {[string trim $chunk] ne ""} {
   fail "$upf line $first_line: unparsed to the end of the file"
+}
+if {[dict size $rtl_names] > 0} {
+  dict for {name uses} $foreign {
+    set owners {}
+    foreach {kind owner} $uses {
+      dict lappend owners $kind $owner
+    }
+    set uses [lmap {kind names} $owners { string cat "$kind of " [some $names] }]
+    fail "$name is no cell or wire of the RTL of $level ([join $uses {; }])"
+  }
 }
 
 # read_upf against this reading

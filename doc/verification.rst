@@ -97,8 +97,47 @@ Runs
      - the resets run with other random traffic and reset choices
      - R4
      -
+   * - test=chains
+     - Release 1.1 only (see Chain enables). CHAINS reset value and field, writes refused directly behind START and while BUSY, each chain out alone, chains 0, 2, 5 and 7 out, every chain out with both streams used, chain 2 reloaded while out. Chain 0 out in a packet cut by hresetn and in a packet in which the rail is lost and restored, then back in. CHAINS after hresetn (0xFF) and tx_resetn (kept).
+     - E1, E6
+     - random upper bits in every CHAINS write
 
 A run takes 1 to 5 s in Verilator, except test=sts, whose keystream of 258 words alone takes about 13 s. The sign-off's bench checks measured 28.1 s for all twelve at the top and 25.6 s at the tile in the clean run of release 1.0, against the 40 s that the sign-off budgets for the runs together. An earlier run of the top's bench check with ``-j 4`` measured 45 s, which the sign-off reported as a note. Every run, with the probe, also passes in the four-state simulator. ``make bench`` builds the bench with the probe into build/bench/ and runs every entry, ``make bench-one TEST=NAME`` runs one, and ``make bench-one RUN=test=resets,seed=2`` runs an entry with more plusargs. ``+verbose`` prints the start of every packet and sweep step.
+
+Chain enables
+-------------
+
+Release 1.1 runs this testbench with the ECO's testbench patch (eco/03_bench.patch) applied in the patched copy, as the plan describes in its section Chain enables (release 1.1). The reference model gives zero in every cycle for a chain left out of the packet, and the bench keeps the enables written before each START with the packet. The scoreboard therefore compares such a chain with zero over the whole packet, even where its coefficients are unknown after a lost rail. Every check after hresetn reads CHAINS as 0xFF, and every check after tx_resetn reads it unchanged.
+
+The probe takes the enables of each packet as packet_open rises. Through a packet that leaves a chain out, the chain's tile clock gate must stay closed except around its writes, and its DAC row gate (the enable of u_dac_gate) must be closed in every cycle. The tile gates are judged in ON only, as before, so RESET and RELEASE, which run every tile clock, are exempt. The DAC row gates are judged in every cycle of the packet.
+
+Two cases of test=chains clock the tile of a chain that is out while chips pass its tap, which the interface specification (Chain enables) allows. Both run with CHAINS at 0xFE and a SYNC at the high PRF whose code chips are all pulses, so that every fourth chip is a pulse.
+
+- hresetn cuts the packet in its SYNC with DELAY0 at 31. The first transfers after it are OFFSET0 and three coefficients of chain 0, which reach the tile about 15 chip periods into the abort drain while chain 0's tap still passes the packet's chips. The other coefficients follow once the drain is over, because a tile clocked to its end would be flushed by the drain's zero chips. CHAINS must then read 0xFF, with TILES_READY at 1 and BUSY at 0.
+- The rail is lost during the packet, and PWR is written to 1 once the controller is OFF. The PMIC answers at a time chosen so that a pulse reaches chain 0's tile in the middle of RELEASE, and the packet must still be running when PWR_READY is seen. Chain 0 must stay zero through the packet. After DONE, chain 0 is reloaded and CHAINS is written to 0xFF.
+
+In the next packet of each case, chain 0 must match the model in every cycle, zero before its first chip included, with a latency of 96 samples plus its offset.
+
+Three bad cases in tests/cases are sed edits of the patched RTL. Each was applied to a copy of the patched RTL, and test=chains was run on the bench built from it with the probe:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - bad case
+     - change
+     - result
+   * - eco_chains_ignored
+     - packet_chains takes ones at every START
+     - fails on the probe (``dac row 0 clock gate: open in cycle 20699 in a packet that leaves the chain out``, then tile 0) and on the samples (``chains, chain 0 out: dac0 has 1411 mismatching cycles with the chain left out of the packet``), and stops at 25 errors
+   * - eco_dac_row_ignores_chain
+     - the DAC row gates follow dac_clock_enable alone, as in release 1.0
+     - fails on the probe only, with ``dac row 0 clock gate: open in cycle 20699 in a packet that leaves the chain out`` and the same for each chain left out (24 errors). The ports do not change, because the tile of a chain that is out holds only zero chips, and the bench without the probe passes.
+   * - eco_steer_not_gated
+     - the broadcast registers of a chain that is out follow the chips
+     - fails on chain 0 in the packet after each case above, with ``chains, chain 0 back in after the abort: dac0 has 13 mismatching cycles`` and ``chains, chain 0 back in after the restored rail: dac0 has 18 mismatching cycles``, nonzero from TS_FIRST+3. Seeds 1 to 4 fail in both places.
+
+The sign-off configuration of the ECO top (designs/tse_top_eco.json) has twelve runs, like that of release 1.0. It drops test=resets,seed=2 and adds test=chains, while ``make bench`` in the patched copy still runs all thirteen. They measured 39.4 s together there, and 36.7 s without test=resets,seed=2, against the 40 s that the sign-off budgets, on a machine shared with other jobs. test=chains took 1.8 s of that, and it also passes in the four-state simulator.
 
 Readings of the specification
 -----------------------------
@@ -124,6 +163,7 @@ Not covered
 - Keystream words 258 to 1023 are stored but never sent, so rows 2 to 255 of the second keystream SRAM and all of the third and fourth are read by no run. Word 512 is first used by STS pulse 32,768, about 525 us into the STS at 8 chips a pulse, and would add about 26 s to the runs.
 - The tile clock enable (R2) is internal. Assertions in the design cover it around every tile write, and the probe also covers its closing. A tile clock held open for longer changes no port, because the tile's chip window is empty between packets and every sample it computes is zero. The sign-off draws its mutants in RTL without assertions and runs the bench without the probe, so its mutant check cannot see such a clock (see Mutants).
 - Timing, power and the physical findings (R3, R7, R10, R11) are covered by sign-off and the project's own scripts.
+- hresetn asserted within about 0.6 ns after a START push (case E2 of the design review, section Release 1.1) is not simulated, because the bench changes hresetn only at a falling edge of hclk, 1.25 ns after the edge of the push.
 
 Mutants
 -------

@@ -128,6 +128,22 @@ proc insert_before {iterm name master inputs} {
   return $net
 }
 
+# a net's driver, and a net's source behind its buffers
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc behind_buffers {net} {
+  while {1} {
+    set inst [driver_of $net]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} { return $net }
+    set net [pin_net $inst A]
+  }
+}
+
 # ahb side
 set haddr {}
 foreach bit {0 1 3 6 7 8 9 10 11 12 13 14 15} {
@@ -221,23 +237,11 @@ for {set c 0} {$c < 8} {incr c} {
 
   set home $ahb_anchor
   set read [gate eco_chains_read_$c NOR2x1 [list A $no_read B $q]]
-  set port_net [[$block findBTerm "ahb_hrdata\[$c\]"] getNet]
-  set driver NULL
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
+  set buffer [driver_of [[$block findBTerm "ahb_hrdata\[$c\]"] getNet]]
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    utl::error ECO 6 "ahb_hrdata\[$c\] has no port buffer"
   }
-  if {$driver eq "NULL"} {
-    utl::error ECO 6 "ahb_hrdata\[$c\] has no driver"
-  }
-  set old [new_net]
-  $driver disconnect
-  $driver connect $old
-  set inst [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_L] eco_chains_hrdata_$c]
-  lappend added $inst
-  dict set homes $inst [$driver getInst]
-  [pin $inst A] connect $old
-  [pin $inst B] connect $read
-  [pin $inst Y] connect $port_net
+  insert_before [pin $buffer A] eco_chains_hrdata_$c OR2x2 [list B $read]
 }
 
 # packet_chains, taken when the START command leaves the queue
@@ -301,21 +305,6 @@ set flavor L
 
 # the clamp enable gets the RTL's name: the root, behind buffers, of the
 # enable of the clamp that drives scan_out[0]
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
-
-proc behind_buffers {net} {
-  while {1} {
-    set inst [driver_of $net]
-    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} { return $net }
-    set net [pin_net $inst A]
-  }
-}
-
 set clamp [driver_of [behind_buffers [[$block findBTerm "scan_out\[0\]"] getNet]]]
 set enable NULL
 foreach input {A B} {

@@ -35,20 +35,25 @@ checks: bench check-scan check-isolation check-flat-timing check-power check-cel
 checks-bad: bench-bad check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
 	check-upf-bad
 
-# Every level to GDS, the sign-off of each and the project's own checks.
-# Each failure is noted and the rest still run. The sign-off runs stand on
-# lines of their own, since make -n runs every line that calls make.
-# RECORD=--record writes the sign-off runs' figures to runs/signoff.csv in
-# place of comparing them with it.
+# Release 1.0 to GDS with its hand-off, the ECO of release 1.1 on it, the
+# sign-off of each level and of the ECO top, the project's own checks on the
+# ECO top and the flow's checks. Release 1.0's own checks were recorded for
+# it and are left to make checks. Each failure is noted and the rest still
+# run. The sign-off runs stand on lines of their own, since make -n runs every
+# line that calls make. RECORD=--record writes the sign-off runs' figures to
+# runs/signoff.csv in place of comparing them with it.
 signoff:
 	$(MAKE) handoff
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
+	$(MAKE) eco-chains || echo "the ECO of release 1.1" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_tile.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_tile" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_top.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top" >> $(CHECKS)/signoff.failed
-	$(MAKE) -k checks || echo "the project's checks" >> $(CHECKS)/signoff.failed
-	$(MAKE) -k checks-bad || echo "the project's checks on bad inputs" >> $(CHECKS)/signoff.failed
+	signoff run signoff/tse_top_eco.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top_eco" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k eco-checks || echo "the project's checks on the ECO top" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k eco-checks-bad || echo "the project's checks on bad inputs at the ECO top" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k ci-flow || echo "the flow's checks" >> $(CHECKS)/signoff.failed
+	$(MAKE) handoff-eco || echo "the hand-off of the ECO top" >> $(CHECKS)/signoff.failed
 	test ! -s $(CHECKS)/signoff.failed || (echo "failed:"; cat $(CHECKS)/signoff.failed; false)
 
 # netlists and parasitics
@@ -183,15 +188,15 @@ check-flat-timing-bad: check-netlists
 
 # idle power against the workload
 
-# a bench run on the netlists, then its activity from the window's start: $(call power_run,RUN,FIGURE,NETLISTS,OUT)
+# a bench run on the netlists, then its activity from the window's start: $(call power_run,RUN,FIGURE,NETLISTS,OUT,PLUSARGS)
 define power_run
 	mkdir -p $(4)
 	$(SIMULATE) $(SIM_NETLIST) $(SIM_FROM_ZERO) --top tse_tb rtl/tse_pkg.sv $(CHECK_CELLS) $(CHECK_RAM_MODEL) \
-		$(3)/tse_tile.v $(3)/tse_top.v $(CHECK_BENCH) +test=$(1) > $(4)/$(1).log 2>&1 || (tail -20 $(4)/$(1).log; false)
+		$(3)/tse_tile.v $(3)/tse_top.v $(CHECK_BENCH) +test=$(1) $(5) > $(4)/$(1).log 2>&1 || (tail -20 $(4)/$(1).log; false)
 	grep -q '^BENCH PASS' $(4)/$(1).log
 	from=$$(sed -n 's/^FIGURE $(2) \([0-9]*\)$$/\1/p' $(4)/$(1).log); test -n "$$from"; \
 	$(SIMULATE) $(SIM_NETLIST) $(SIM_FROM_ZERO) --top tse_tb rtl/tse_pkg.sv $(CHECK_CELLS) $(CHECK_RAM_MODEL) \
-		$(3)/tse_tile.v $(3)/tse_top.v $(CHECK_BENCH) +test=$(1) $(call sim_activity,$(4)/$(1).saif,tse_tb.dut,$${from}000) \
+		$(3)/tse_tile.v $(3)/tse_top.v $(CHECK_BENCH) +test=$(1) $(5) $(call sim_activity,$(4)/$(1).saif,tse_tb.dut,$${from}000) \
 		> $(4)/$(1).activity.log 2>&1 || (tail -20 $(4)/$(1).activity.log; false)
 	python3 scripts/check_saif.py pins $(4)/$(1).saif $(4)/$(1).pins.saif --scope tse_tb/dut \
 		--netlist $(3)/tse_tile.v $(3)/tse_top.v --models $(CHECK_CELLS) $(CHECK_RAM_MODEL)

@@ -35,6 +35,9 @@ Each figure comes from the clean run of commit 9ac8c7e, from the sign-off of the
 | SLVT share | at most 25% of cells | tile 3.8%, top alone 22.9%, whole design 5.7% | check-vt |
 | static IR drop, tile and top shares | 0.6% and 1.8% | tile 0.23%, top 1.47% (bumps at 50 um pitch) | sign-off ir |
 | outline | tile at most 6,446 um2, top at most 97,930 um2, about 5:1 | 77.76 x 82.08 um (6,382.5 um2), 695.952 x 139.32 um (96,960 um2, 5.0:1) | sign-off goals |
+| tile utilization | 68% of the core within 4 points, held on the placed tile | 66.7% placed (cells and taps), 69.4% in the final layout with the clock tree and repair buffers | check-floorplan-placed |
+| channels between tiles | at most 12 um | 9.936 um, all seven | check-floorplan-placed |
+| pin sides | at the tile, inputs north, outputs south in their lane's column and clk_tx at the south centre, all on M5, and at the top, each DAC pin south under its tile pin, clk_tx at the south centre and every other port north | all 263 tile and 2,075 top ports | check-floorplan-placed |
 | routing layers | tile to M6, top to M7, supplies M8 and M9 | held | sign-off routing |
 | DRC, LVS, router markers | none | none at either level | sign-off drc, lvs, routing |
 | scan | every chain flushes | 4 tile chains, 36 top chains, every bit | check-scan |
@@ -52,8 +55,8 @@ Open, each with its reason in the document named:
 
 - Two mutants survive the sign-off's draw, each above its limit: top 24 (a tile clock held open after a write), which no port shows and which the clock gate probe of `make bench` catches, and tile 95 (a reset of slot_select lost), which no sequence at the top's ports can show ([doc/verification.rst](doc/verification.rst), Mutants).
 - The SRAM has a typical Liberty view only, so every figure that depends on its timing or power is an estimate, and the top's SS and FF views are marked as estimates in the hand-off.
-- OpenROAD's own read_upf refuses both UPF files at their first line; the layout tool's read_upf takes every statement, and the UPF check stands in ([doc/plan.rst](doc/plan.rst), Power intent). The top's UPF names the clamp enable by its synthesized net, so it must follow every new synthesis of the top.
-- The bench's twelve runs took 28.1 s at the top and 25.6 s at the tile in the clean run's sign-off, within its 40 s, but 45 s at the top in an earlier sign-off run at 4 threads, where the sign-off noted the excess; the margin depends on the machine's load.
+- OpenROAD's own read_upf refuses both UPF files at their first line; the layout tool's read_upf takes every statement, and the UPF check stands in ([doc/plan.rst](doc/plan.rst), Power intent). The top's UPF names the clamp enable by its synthesized net (_07004_), so it must follow every new synthesis of the top. check-upf now holds every name in the file to the RTL and fails on that one, and the UPF of release 1.1 names the RTL's tile_clamp_open instead.
+- The bench's time moves with the machine's load. Its twelve runs took 28.1 s at the top and 25.6 s at the tile in the clean run's sign-off, 45 s at the top in an earlier sign-off run at 4 threads, and 48 s at the tile in a rerun of release 1.0 on another machine. Above 40 s the sign-off notes the excess, because a slower bench slows its gatesim and mutant checks.
 
 ## Hand-off
 
@@ -61,7 +64,7 @@ Open, each with its reason in the document named:
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the bench with the clock gate probe and its bad input, the flow at full size at every level with the project's floorplan, flow and scan checks, the early constraint checks and the equivalence check, and ends with a line that counts the steps passed and failed.
+The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, its lock, design and bench checks on the ECO top of release 1.1 in the patched copy of the project, the bench with the clock gate probe and its bad input, the flow at full size at every level with the project's floorplan, flow and scan checks, the early constraint checks and the equivalence check, and ends with a line that counts the steps passed and failed.
 
 | command | what it does |
 |---|---|
@@ -69,8 +72,12 @@ The test command is `make ci`, which `.ci/run` calls after installing its packag
 | `make ci` | the CI steps above |
 | `make views-tile views-top` | both levels through routing, ECO, GDS and their views; each stage is redone only when the content of what it reads has changed |
 | `make handoff` | the hand-off views of both levels, with their manifests |
-| `make signoff` | every level to GDS, the hand-off, the sign-off command on each level, every project check, its bad inputs and the flow's checks |
+| `make signoff` | every level to GDS with the hand-off, the ECO of release 1.1, the sign-off command on each level and on the ECO top, every project check and its bad inputs on the ECO top, the flow's checks and the ECO top's hand-off |
+| `make eco-chains` | the patched copy of the project in `build/eco/src`, its synthesis of the top and the ECO on release 1.0's final top, to GDS |
+| `make eco-checks eco-checks-bad` | the project's own checks and their bad inputs, run in the patched copy on the ECO top |
+| `make handoff-eco` | the ECO top's hand-off views in `build/handoff/tse_top_eco`, with their manifest |
 | `make checks` | the project's own checks: bench with probe, scan shift, four-state isolation and reset, flat timing, idle power, Vt share, equivalence, UPF |
+| `make exception-report` | the endpoints that each timing exception of the top covers in each mode, with their clocks, on the final top |
 
 Tools that the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator, KLayout, and the synthesis, layout, four-state simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 

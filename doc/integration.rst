@@ -333,6 +333,8 @@ The tiles lose their offsets and coefficients whenever VDD_TX goes down, so afte
 
 tx_resetn and a loss of pwr_tx_good both take VDD_TX down, so they too end in a reload. hresetn clears COEF_VALID as well, although the tiles keep their coefficients then. OFFSET and COEF writes get ERROR while TILES_READY is 0 or BUSY is 1. A START does not check COEF_VALID.
 
+From release 1.1, a product that uses fewer than eight antennas clears the CHAINS bits of its unused chains once after hresetn, with BUSY at 0. CHAINS keeps its value through tx_resetn and power cycles of the tiles, and hresetn sets it back to 0xFF. The unused chains need no offset or coefficients, and their DAC lanes stay at zero in every packet.
+
 Scan
 ----
 
@@ -355,14 +357,14 @@ Every functional flop is a scan flop (SDFH), the power controller's included. Th
      - the top's clk_tx registers, beginning and ending in the DAC row
      - clk_tx
      - VDD_AO
-     - 1,341
+     - 1,341 (release 1.1: 1,341 and 1,349)
    * - 34, 35
      - the top's hclk registers
      - hclk
      - VDD_AO
-     - 778 to 779
+     - 778 to 779 (release 1.1: 787 and 779)
 
-The chain lengths are those of the final layouts, and the project's scan check flushed every chain of both levels (SCAN PASS: 36 chains of 778 to 1589 flops).
+The chain lengths are those of the final layouts, and the project's scan check flushed every chain of both levels (SCAN PASS: 36 chains of 778 to 1589 flops). In release 1.1 the eight packet_chains flops follow u_cfg_cdc.start_pending in chain 33, and CHAINS with its address-phase flag (nine flops) follow u_ahb_regs.write in chain 34. The scan check flushed every chain of the ECO top (SCAN PASS: 36 chains of 779 to 1589 flops). Both chains still begin and end where they did, so their scan ports and the DAC row ends are unchanged. Every added flop inverts, so chain 34, with nine added flops, shifts out the complement of what it did in release 1.0 for the same pattern.
 
 Scan is entered with the tiles powered, and test_mode is held at 1 for the whole test. test_mode forces pwr_tx_req high so that shifting cannot remove VDD_TX, opens the clamps only while the raw pwr_tx_good is high, and bypasses the reset synchronizer. scan_en selects shifting through every chain. Both clock pins take the 10 ns shift clock, and the capture cycle runs on it as well, so no capture is timed at speed. The scan ports and scan_en have 3 ns outside the block in shift, counted on their chain's clock (scan_en on both). In operation scan_en and test_mode must be held at 0.
 
@@ -477,3 +479,5 @@ Hand-off files
      - the power intent, constraints/LEVEL.upf
    * - MANIFEST
      - size, sha256 and commit of every file
+
+The ECO top of release 1.1 has its own hand-off, ``make handoff-eco``, in ``build/handoff/tse_top_eco/``, with the same files. Its tiles are those of release 1.0, whose views stay in ``build/handoff/tse_tile/``. Its SDC files are the ECO top's constraints, in which two exceptions are narrowed (plan, Timing exceptions), and its UPF names the clamp enable by the RTL's net tile_clamp_open in place of release 1.0's synthesized _07004_.

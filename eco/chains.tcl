@@ -6,7 +6,6 @@ load_design ../eco/6_final.odb ../eco/6_final.sdc
 file mkdir $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set microns [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -17,7 +16,9 @@ foreach corner $::env(CORNERS) {
 }
 puts [format "chains: start: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# where each cell stood, to lock them and to find what changed
+# Fill covers every free site, so it comes out first and goes back at the
+# end. Each start cell's place, size and status are kept to lock it and to
+# find what changed.
 remove_fillers
 global_route -start_incremental
 set start {}
@@ -90,8 +91,9 @@ proc new_net {} {
   odb::dbNet_create $::block "eco_chains_net_[incr ::net_count]"
 }
 
-# a cell: gate NAME MASTER {PIN NET ...} drives a new net from its output pin and returns it
-# each new cell is placed at a home cell of the start database
+# A new cell, gate NAME MASTER {PIN NET ...}, drives a new net from its
+# output and returns it. It is placed first at its home, a cell of the start
+# database that it connects to.
 set flavor L
 set homes {}
 set home NULL
@@ -169,7 +171,8 @@ set no_take [gate eco_chains_no_take NAND3x1 [list A [port ahb_hsel] B [port "ah
 
 # busy_now: busy, or a START pushed into the command queue in this cycle.
 # The push is the change of the queue's write count bit 0 (its D pin against
-# its output) while the queue's write side is out of reset.
+# its output) while the queue's write side is out of reset, and the START
+# is selected holding REG_START (3).
 set count [register u_cfg_cdc.u_queue.write_count\[0\]]
 set pushed [gate eco_chains_pushed XNOR2x1 [list A [pin_net $count D] B [pin_net $count QN]]]
 set tx_up [gate eco_chains_tx_up INVx1 [list A [inverted u_tx_up_sync.q]]]
@@ -187,8 +190,8 @@ insert_before [pin [register u_ahb_regs.phase\[0\]] D] eco_chains_phase_0 OR2x2 
 insert_before [pin [register u_ahb_regs.phase\[1\]] D] eco_chains_phase_1 AND2x2 [list B $not_taken]
 insert_before [pin [register u_ahb_regs.phase\[2\]] D] eco_chains_phase_2 AND2x2 [list B $not_taken]
 
-# new flops: the clock and scan enable of a flop of the same clock nearby,
-# which the new flops follow in its scan chain; QN drives the net given
+# New flops take the clock and scan enable of an anchor flop of their own
+# clock and follow it in its scan chain. QN drives the net given.
 set anchors {}
 
 proc scan_flop {name anchor d qn} {

@@ -298,5 +298,45 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 3,346.6 cells, 61.5%
      - ``release_1.0.rst``
+   * - ECO of release 1.1, first run
+     - top, variant chains
+     - ECO routed, final report
+     - -67.1
+     - -134.8
+     - -7.1
+     - incremental
+     - 0
+     - 122 cells added
+     - ``eco_chains.rst``
+   * - ECO, gate ahead of the row's own buffers, repair on new nets
+     - top, variant chains
+     - ECO routed, final report
+     - -20.6
+     - -39.2
+     - 8.6
+     - incremental
+     - 0
+     - 122 and 63 repair cells
+     - ``eco_chains.rst``
+   * - ECO, each new cell at its home cell
+     - top, variant chains
+     - ECO routed, final report
+     - 0.0
+     - 0
+     - 8.6
+     - incremental
+     - 0
+     - 122 and 66 repair cells
+     - ``eco_chains.rst``
+   * - sign-off of tse_top_eco, first
+     - top, variant chains
+     - sign-off, FAIL (frozen, electrical, goals, levels, record)
+     - 15.5
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 216 cells added
+     - ``eco_chains.rst``
 
 The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, and in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs.

@@ -345,34 +345,44 @@ puts "chains: [llength $added] cells added"
 
 # placement: each new cell at its home, then legalized with every cell of
 # the start database locked
+proc legalize {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start [$inst getName]]} {
+      $inst setPlacementStatus [lindex [dict get $::start [$inst getName]] 2]
+    }
+  }
+  check_placement -verbose
+}
+
+# the signal nets on every new cell
+proc touched_nets {} {
+  set nets {}
+  foreach inst $::added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+  }
+  return $nets
+}
+
 foreach inst $added {
   $inst setLocation {*}[[dict get $homes $inst] getLocation]
   $inst setPlacementStatus PLACED
 }
 global_connect
 
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $start [$inst getName]] 2]
-  }
-}
-check_placement -verbose
+legalize
 
 # timing repair on the new cells and the nets that they touch only: the
 # rest of the start database is dont_touch meanwhile
-set touched {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-  }
-}
+set touched [touched_nets]
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -425,18 +435,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $start [$inst getName]] 2]
-  }
-}
-check_placement -verbose
+legalize
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -449,13 +448,7 @@ if {$moved} {
 }
 
 # routing: every net on a new or repair cell is routed again
-set touched {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-  }
-}
+set touched [touched_nets]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -33,8 +33,9 @@ ci-signoff-eco: eco-source
 # the bench with the tile clock gate probe, which the sign-off's bench leaves out
 ci-bench: bench bench-bad
 
-# the ECO stage on the flow's final top, and the equivalence of its netlist
-# with the patched RTL
+# the ECO top's bench with the probe and its bad cases, the ECO stage on the
+# flow's final top, and the equivalence of its netlist with the patched RTL
 ci-eco:
+	$(MAKE) eco-bench
 	$(MAKE) eco-chains
 	$(MAKE) eco-equivalence

@@ -150,6 +150,12 @@ check-power-chains: $(CHECK_CELLS)
 	$(call power_ratio,$(CHECK_NETLISTS),$(CHECKS)/power_chains) || (tail -20 $(CHECKS)/power_chains/power.log; false)
 	grep '^idle\|^workload' $(CHECKS)/power_chains/power.log
 
+# the bench with the clock gate probe and the chain bad cases, which CI runs
+.PHONY: eco-bench
+eco-bench: $(ECO)/patched
+	@echo "make -C $(ECO_SOURCE) bench bench-bad-chains"
+	@$(ECO_MAKE) bench bench-bad-chains
+
 # the equivalence check alone, which CI runs on the ECO top
 eco-equivalence: eco-ready
 	@echo "make -C $(ECO_SOURCE) check-equivalence"
@@ -214,3 +220,9 @@ handoff-eco-views:
 	@echo "python3 scripts/manifest.py $(HANDOFF_ECO) ..."
 	@python3 scripts/manifest.py $(HANDOFF_ECO) --title "tse_top hand-off views of release 1.1" --database $(CHAINS)/6_final.odb \
 		$(ECO_MANIFEST)
+
+# picture of the ECO top, drawn from its DEF
+.PHONY: picture-eco
+picture-eco: eco-chains
+	mkdir -p build/flow doc/images
+	$(call picture,tse_top_eco,$(CHAINS)/6_final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_FINAL)/tse_tile.lef,960)

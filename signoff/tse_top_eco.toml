@@ -154,12 +154,22 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_ahb_regs.chains*", "u_cfg_cdc.packet_chains*"]
 reason = "CHAINS, its address-phase flag and the packet's copy of it are new flops, which join the ungated hclk and clk_tx trees at the leaves of u_ahb_regs.write and u_cfg_cdc.start_pending"
 
-# Cells that the ECO adds, moves and removes. It adds 146 cells for the new
-# function and about 70 in repair, mostly buffers on the eight nets from the
+# Cells and nets that the ECO changes. It adds 146 cells for the new
+# function and about 65 in repair, mostly buffers on the eight nets from the
 # north strip to the DAC row gates and hold buffers on the new flops' inputs.
+# No cell of release 1.0 moves, changes size or goes, and the nets routed
+# again are the 311 on new cells and those whose wires the router moved.
 [[goal]]
 figure = "cells_added"
 max = 250
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 [[goal]]
 figure = "cells_moved"

@@ -207,6 +207,21 @@ The numbers are those of the sign-off's draw. Three mutants survived before the 
 
 Mutant 24 changes no port. Only the probe sees it, and the sign-off's bench may not contain the probe. The bench with the probe was built in Verilator on a copy of the RTL with the mutant and run as the sign-off runs its mutants (random initial values, assertions off). Every one of the twelve runs failed with ``tile 5 clock gate: open in cycle 15501 more than 5 cycles after its last write or packet`` or the same at another cycle, and test=idle failed the same way in the four-state simulator.
 
+The ECO top of release 1.1 has a draw of its own on the patched RTL, in its sign-off (signoff/tse_top_eco.toml). In the last sign-off of the ECO top before the clean run it caught 28 of 30 mutants over all modules and 20 of 20 in control logic. One survivor is top 24 of release 1.0, and the other, 5, lies in the new logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - mutant
+     - change
+     - now
+   * - ECO top 5
+     - packet_open stuck at 0 in the DAC row enable's term NOT packet_open, so that a disabled chain's DAC row is clocked through the packet
+     - survives in the sign-off, caught by the probe of ``make bench`` in the patched copy (bad case eco_dac_row_ignores_chain, the same change)
+
+Mutant 5 changes no port either. A disabled chain's tile takes only zero chips and is not clocked through the packet, so its outputs are zero, and a DAC row that is clocked only loads that zero again. The fault costs power alone, which the probe sees as the row's clock gate opening in a packet that leaves the chain out.
+
 ``make bench-bad`` keeps this case: it applies the mutant from tests/cases to a copy of the RTL, builds the bench with the probe and requires test=idle to fail on the probe's message. It runs in ``make checks-bad`` and in CI.
 
 Mutant 95 lets slot_select of one group of lanes go on shifting in chip_valid through the tile reset. slot_select holds the last three values of chip_valid and selects coefficients only for chips in the tile's window, which the reset clears. A difference at the samples therefore needs a chip_valid taken in reset followed, within two tile clock edges, by a pulse taken after it. The tile reset is released only as the power controller enters RELEASE, with every tile clock running, and chip_valid then either comes every third cycle or stands still with the packet clock stopped, when no chip carries a pulse. No sequence at the top's ports can show the mutant, while the sign-off judges it at the tile's own ports, where chip_valid is free. As a check of this reading, a run on a copy of the RTL with the mutant lost the rail during a long packet and restored it while the packet still ran, once as is and once with scan_en toggled at random while the tiles were in reset. Its DAC ports matched those of the RTL in every cycle (65,963 and 65,669 nonzero rows), although slot_select differed during the reset.

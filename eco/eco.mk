@@ -41,8 +41,6 @@ $(ECO)/patched: $(STAMPS)/eco/source
 	mkdir -p $(ECO_SOURCE)/$(STAMPS) $(ECO_SOURCE)/$(TOP_RESULTS) $(ECO_SOURCE)/$(TOP_FINAL) \
 		$(ECO_SOURCE)/build/tse_top/reports/asap7/tse_top/eco
 	ln -sfnr build/tse_tile $(ECO_SOURCE)/build/tse_tile
-	rm -rf $(ECO_SOURCE)/$(STAMPS)/tse_tile
-	cp -rp $(STAMPS)/tse_tile $(ECO_SOURCE)/$(STAMPS)/
 	ln -sfr $(TOP_RESULTS)/3_place.odb $(ECO_SOURCE)/$(TOP_RESULTS)/3_place.odb
 	for file in $(notdir $(CHAINS_FINAL)); do ln -sfr $(CHAINS)/$$file $(ECO_SOURCE)/$(TOP_FINAL)/$$file || exit 1; done
 	ln -sfr build/tse_top/reports/asap7/tse_top/chains/5_route_drc.rpt $(ECO_SOURCE)/build/tse_top/reports/asap7/tse_top/eco/
@@ -66,7 +64,11 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SOURCE) \
 
 # patched synthesis, the reference of the ECO top
 
-$(ECO_NETLIST): $(ECO)/patched FORCE
+# The copy takes the tile's stamps as they are when it synthesizes, so that
+# it finds the tile built.
+$(ECO_NETLIST): $(ECO)/patched $(TILE_VIEWS) FORCE
+	rm -rf $(ECO_SOURCE)/$(STAMPS)/tse_tile
+	cp -rp $(STAMPS)/tse_tile $(ECO_SOURCE)/$(STAMPS)/
 	@echo "make -C $(ECO_SOURCE) synth-top"
 	@$(ECO_MAKE) synth-top
 

@@ -38,3 +38,23 @@ tse_top,setup_slack_ns,0.021058
 tse_top,synth_cells,15473
 tse_top,timed_endpoints,35259
 tse_top,wire_length_um,165716
+tse_top_eco,bench_burst_end_ns,38744
+tse_top_eco,bench_burst_start_ns,13850
+tse_top_eco,bench_cycles,58023
+tse_top_eco,bench_idle_end_ns,24725
+tse_top_eco,bench_idle_start_ns,16664
+tse_top_eco,bench_latency_cycles,6
+tse_top_eco,bench_samples_per_cycle,16
+tse_top_eco,cell_area_um2,3371.81
+tse_top_eco,core_area_um2,93370.3
+tse_top_eco,die_area_um2,96960
+tse_top_eco,excepted_endpoints,8498
+tse_top_eco,exceptions,21
+tse_top_eco,hold_slack_ns,0.008499
+tse_top_eco,max_delays_ns,12.5855
+tse_top_eco,period_ns,0.667735
+tse_top_eco,power_mw,79.2877
+tse_top_eco,setup_slack_ns,0.015516
+tse_top_eco,synth_cells,15909
+tse_top_eco,timed_endpoints,35305
+tse_top_eco,wire_length_um,169487

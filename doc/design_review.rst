@@ -136,7 +136,7 @@ The chain enables of release 1.1 and their ECO were reviewed in the same way, fr
      - The DAC row gates' enables carry the top's worst internal path of release 1.0 (56.2 ps at SS), and the ECO puts a gate on each of them and eight new nets of about 380 um from the north strip.
      - medium
      - One SLVT AND gate for each row, placed ahead of the buffers that serve that gate alone. Repair may only size new cells and buffer the nets they touch, and the ECO stage stops if a start cell changes.
-     - sign-off timing of tse_top_eco, ECO stage log (each repair), run record of the ECO
+     - sign-off timing of tse_top_eco in the clean run of release 1.1 (37.9 ps at the worst gate enable, 15.5 ps at the DAC ports), ECO stage log (each repair), run record of the ECO
    * - E5
      - Fill cells cover every free site of the start database, so no new cell could be legalized with all start cells locked.
      - medium

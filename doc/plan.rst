@@ -395,7 +395,7 @@ New flops take the clock and scan enable of a named flop of their own clock and 
 
 Fill cells cover every free site of the start database, so the stage removes them first and inserts them again at the end. Each new cell starts at a cell of the start database that it connects to (the flop that it feeds, or its anchor) and is legalized with every other cell locked. Timing repair then runs with every cell and net of the start database set dont_touch, so it can only size the new cells and buffer the nets that they touch, and the stage stops if a cell of the start database changed its size or place. Global routing is incremental, the wires of every net on a new or repair cell are removed and routed again, and each repair is written to the stage's log.
 
-The DAC row gates' enables are the tightest of the new endpoints. In release 1.0 they had 56.2 to 195.8 ps of setup slack at SS (the worst internal clk_tx path of the top), because the shared enable comes from the north strip through five or six buffers, and the gates are clocked early from the spine. The ECO adds one SLVT AND gate to each, placed ahead of the buffers that serve that gate alone, so that the old path gains one gate and no wire, and the chain's term reaches it on a net of its own from the north strip.
+The DAC row gates' enables are the tightest of the new endpoints. In release 1.0 they had 56.2 to 195.8 ps of setup slack at SS (the worst internal clk_tx path of the top), because the shared enable comes from the north strip through five or six buffers, and the gates are clocked early from the spine. The ECO adds one SLVT AND gate to each, placed ahead of the buffers that serve that gate alone, so that the old path gains one gate and no wire, and the chain's term reaches it on a net of its own from the north strip. In the clean run of release 1.1 the worst of these enables had 37.9 ps of setup slack at SS, and the DAC port path, at 15.5 ps, stayed the top's worst.
 
 The crossing of chains into packet_chains is held data like the other locked registers: CHAINS cannot change from the accepted START until BUSY falls, and start_pop follows the START's entry through the command queue's synchronized write pointer, at least two clk_tx cycles after CHAINS last changed. The exception is hresetn asserted within about 0.6 ns after a START is pushed: CHAINS then returns to ones while the START can still leave the queue before the clk_tx side sees hclk_down, so packet_chains may sample it as it changes. The crossing reset cancels that START one cycle later and the DAC rows are cleared, so the only effect is a possibly metastable enable on the chains' clock gates for a cycle, in a packet that sends nothing. This case is argued here and not simulated.
 

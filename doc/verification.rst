@@ -207,7 +207,7 @@ The numbers are those of the sign-off's draw. Three mutants survived before the 
 
 Mutant 24 changes no port. Only the probe sees it, and the sign-off's bench may not contain the probe. The bench with the probe was built in Verilator on a copy of the RTL with the mutant and run as the sign-off runs its mutants (random initial values, assertions off). Every one of the twelve runs failed with ``tile 5 clock gate: open in cycle 15501 more than 5 cycles after its last write or packet`` or the same at another cycle, and test=idle failed the same way in the four-state simulator.
 
-The ECO top of release 1.1 has a draw of its own on the patched RTL, in its sign-off (signoff/tse_top_eco.toml). In the last sign-off of the ECO top before the clean run it caught 28 of 30 mutants over all modules and 20 of 20 in control logic. One survivor is top 24 of release 1.0, and the other, 5, lies in the new logic:
+The ECO top of release 1.1 has a draw of its own on the patched RTL, in its sign-off (signoff/tse_top_eco.toml). In the clean run of release 1.1 it caught 28 of 30 mutants over all modules and 20 of 20 in control logic, with one more proved equivalent. One survivor is top 24 of release 1.0, and the other, 5, lies in the new logic:
 
 .. list-table::
    :header-rows: 1

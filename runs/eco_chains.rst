@@ -71,3 +71,66 @@ First sign-off of the ECO top
     ERROR record       0 of 1 items passed
 
 The clock tree's only changes were the 17 new flops, which the configuration now lists under the [frozen] table's except with their reason. The read data's OR gates had taken the place of the ports' output buffers as their drivers, so the stage now puts them ahead of those buffers. The bound on cells added was the configuration's first guess and became 250, with the count explained beside it. levels and record fail in a sign-off of the ECO top alone, because the tile's own sign-off and the recorded figures come from make signoff. Setup slack was 15.5 ps at SS (the DAC port path dac1_data[180], 21.1 ps in release 1.0), hold 8.5 ps at FF, and 28 of 30 mutants were killed: survivor 5, which keeps a disabled chain's DAC row clocked during the packet, leaves every port unchanged because the row only takes the zero of its idle tile, and the gate probe of make bench catches it (bad case eco_dac_row_ignores_chain); survivor 24 is release 1.0's.
+
+The second sign-off of the ECO top, with those fixes and the narrowed constraints, passed every check but levels and record, which need make signoff's order and recording.
+
+The ECO in the clean run of release 1.1
+---------------------------------------
+
+In the clean run (run record Clean run of release 1.1) the stage ran on release 1.0's final top of the same run, at 8 threads, and its log lists every change:
+
+.. code-block:: text
+
+   chains: start: worst setup slack 23.9 ps, worst hold slack 8.4 ps
+   chains: clamp enable _07004_ of _16409_ named tile_clamp_open
+   chains: 9 flops after u_ahb_regs.write$_SDFFE_PP0P_ in its scan chain, ahead of u_ahb_regs.sts_gap\[8\]$_SDFFE_PP0P_
+   chains: 8 flops after u_cfg_cdc.start_pending$_SDFF_PP0_ in its scan chain, ahead of u_cfg_cdc.held_valid$_SDFFE_PP0P_
+   chains: 146 cells added
+   chains: placed: worst setup slack -302.5 ps, worst hold slack -4.8 ps
+   chains: repaired: worst setup slack 0.2 ps, worst hold slack 8.6 ps
+   chains: 0 cells of the start database moved
+   chains: 311 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - count
+   * - cells added for the function: 17 scan flops and 129 gates, 16 of them SLVT on the DAC row path
+     - 146
+   * - repair buffers: 46 for slew, load and wire length, mostly on the eight nets from the north strip to the DAC row gates, and 17 for hold on the new flops' inputs
+     - 63
+   * - new cells resized by repair (eco_chains_write, _no_read, _in_reset, _packet_open, _dac_allowed_3 and _4)
+     - 6
+   * - cells of release 1.0 moved, resized or removed
+     - 0
+   * - nets routed again by the stage, and nets whose routing the sign-off found changed
+     - 311 and 329
+   * - router markers after the detailed route
+     - 0
+
+The slack before and after, from the flow's own analysis and from the sign-off of release 1.0's top and of the ECO top in the same clean run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - release 1.0
+     - after the ECO
+   * - setup, flow's final report
+     - 23.9 ps
+     - met (0 violations)
+   * - setup at SS, sign-off, DAC port path
+     - 21.1 ps
+     - 15.5 ps
+   * - setup at SS, sign-off, worst path inside the top (a DAC row gate's enable)
+     - 57.3 ps
+     - 37.9 ps
+   * - hold at FF, sign-off
+     - 8.5 ps
+     - 8.5 ps
+   * - flat timing, setup at SS and hold at FF
+     - 23.9 and 6.3 ps
+     - 21.8 and 6.3 ps
+
+The placed, unrepaired ECO read -302.5 ps before repair, because the eight new nets from the north strip to the DAC row gates were then unbuffered wires of about 380 um. The DAC port path lost 5.5 ps through the clock: the new nets beside the spine add 2.7 fF to its first segment (run record Clean run of release 1.1).

@@ -338,5 +338,35 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 216 cells added
      - ``eco_chains.rst``
+   * - sign-off of tse_top_eco, second
+     - top, variant chains
+     - sign-off, FAIL (levels, record)
+     - 15.5
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 209 cells added
+     - ``eco_chains.rst``
+   * - clean run of release 1.1, make signoff at b3fd983
+     - tile, top and ECO top
+     - sign-off, PASS at all three, every check
+     - 73.2, 21.1, 15.5
+     - 0
+     - 5.9, 8.5, 8.5
+     - 0
+     - 0
+     - 209 cells added
+     - ``clean_run_1.1.rst``
+   * - release 1.1, tile and ECO top, --release
+     - tile and ECO top
+     - sign-off, PASS at both, record compared
+     - 73.2, 15.5
+     - 0
+     - 5.9, 8.5
+     - 0
+     - 0
+     - 209 cells added
+     - ``release_1.1.rst``
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, and in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, and in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1.

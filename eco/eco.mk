@@ -76,8 +76,9 @@ eco-synth: $(ECO_NETLIST)
 
 # ECO stage on release 1.0's final top
 
-ECO_SETTINGS = ECO_SOURCE=$(ECO_SOURCE) ECO_NETLIST=$(ECO_NETLIST) \
-	LEVEL_SDC=$(ECO_SOURCE)/constraints/tse_top.sdc SCAN_SDC=$(ECO_SOURCE)/constraints/tse_top.scan.sdc
+# The stage reads the copy's constraints. It is redone with the patched
+# synthesis too, because it puts that RTL's change into the layout by hand.
+ECO_SETTINGS = LEVEL_SDC=$(ECO_SOURCE)/constraints/tse_top.sdc SCAN_SDC=$(ECO_SOURCE)/constraints/tse_top.scan.sdc
 
 $(STAMPS)/tse_top/chains: $(ECO_SCRIPT) $(ECO_PATCHES) $(STAMPS)/tse_top/eco $(ECO_NETLIST) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS))
@@ -116,26 +117,14 @@ eco-checks: eco-ready
 
 # The chain enables' bad cases are sed edits of the patched RTL, each of
 # which must fail test=chains with its message. The rule is read in the copy,
-# whose RTL and bench hold the patches: $(call chains_bad,CASE,FILE,MESSAGE)
+# whose RTL and bench hold the patches.
 CHAINS_BAD_DIR := $(BENCH_DIR)/chains_bad
-
-define chains_bad
-	rm -rf $(CHAINS_BAD_DIR)/$(1)
-	mkdir -p $(CHAINS_BAD_DIR)/$(1)/rtl
-	cp $(BENCH_RTL) $(CHAINS_BAD_DIR)/$(1)/rtl/
-	sed -i -f tests/cases/$(1).sed $(CHAINS_BAD_DIR)/$(1)/rtl/$(2)
-	! cmp -s rtl/$(2) $(CHAINS_BAD_DIR)/$(1)/rtl/$(2)
-	$(call bench_compile,$(patsubst rtl/%,$(CHAINS_BAD_DIR)/$(1)/rtl/%,$(BENCH_RTL)),$(CHAINS_BAD_DIR)/$(1))
-	! $(CHAINS_BAD_DIR)/$(1)/obj/Vtse_tb +test=chains > $(CHAINS_BAD_DIR)/$(1)/chains.log 2>&1
-	grep -m1 '$(3)' $(CHAINS_BAD_DIR)/$(1)/chains.log
-	grep -q 'BENCH FAIL' $(CHAINS_BAD_DIR)/$(1)/chains.log
-endef
 
 .PHONY: bench-bad-chains eco-bench-bad
 bench-bad-chains:
-	$(call chains_bad,eco_steer_not_gated,tse_steer.sv,chain 0 back in after the abort: dac0 has [0-9]* mismatching cycles)
-	$(call chains_bad,eco_chains_ignored,tse_cfg_cdc.sv,dac0 has [0-9]* mismatching cycles)
-	$(call chains_bad,eco_dac_row_ignores_chain,tse_top.sv,dac row 0 clock gate: open in cycle [0-9]* in a packet that leaves the chain out)
+	$(call bench_bad_case,$(CHAINS_BAD_DIR)/eco_steer_not_gated,eco_steer_not_gated,tse_steer.sv,chains,chain 0 back in after the abort: dac0 has [0-9]* mismatching cycles)
+	$(call bench_bad_case,$(CHAINS_BAD_DIR)/eco_chains_ignored,eco_chains_ignored,tse_cfg_cdc.sv,chains,dac0 has [0-9]* mismatching cycles)
+	$(call bench_bad_case,$(CHAINS_BAD_DIR)/eco_dac_row_ignores_chain,eco_dac_row_ignores_chain,tse_top.sv,chains,dac row 0 clock gate: open in cycle [0-9]* in a packet that leaves the chain out)
 
 eco-bench-bad: $(ECO)/patched
 	@echo "make -C $(ECO_SOURCE) bench-bad-chains"

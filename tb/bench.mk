@@ -56,18 +56,23 @@ RUN ?= test=$(TEST)
 bench-one: $(BENCH_BINARY)
 	@run=$(RUN); $(BENCH_ONE)
 
+# A bad case is the RTL with one sed edit of FILE, on which the run must fail
+# with its message: $(call bench_bad_case,DIR,CASE,FILE,TEST,MESSAGE)
+define bench_bad_case
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp $(BENCH_RTL) $(1)/rtl/
+	sed -i -f tests/cases/$(2).sed $(1)/rtl/$(3)
+	! cmp -s rtl/$(3) $(1)/rtl/$(3)
+	$(call bench_compile,$(patsubst rtl/%,$(1)/rtl/%,$(BENCH_RTL)),$(1))
+	! $(1)/obj/Vtse_tb +test=$(4) > $(1)/$(4).log 2>&1
+	grep -m1 '$(5)' $(1)/$(4).log
+	grep -q 'BENCH FAIL' $(1)/$(4).log
+endef
+
 # the clock gate probe must fail on a tile clock that stays open once tile 5's window is empty
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
-BENCH_BAD_RTL := $(patsubst rtl/%,$(BENCH_BAD_DIR)/rtl/%,$(BENCH_RTL))
 
 .PHONY: bench-bad
 bench-bad:
-	rm -rf $(BENCH_BAD_DIR)
-	mkdir -p $(BENCH_BAD_DIR)/rtl
-	cp $(BENCH_RTL) $(BENCH_BAD_DIR)/rtl/
-	sed -i -f tests/cases/tile_clock_held_open.sed $(BENCH_BAD_DIR)/rtl/tse_cfg_cdc.sv
-	! cmp -s rtl/tse_cfg_cdc.sv $(BENCH_BAD_DIR)/rtl/tse_cfg_cdc.sv
-	$(call bench_compile,$(BENCH_BAD_RTL),$(BENCH_BAD_DIR))
-	! $(BENCH_BAD_DIR)/obj/Vtse_tb +test=idle > $(BENCH_BAD_DIR)/idle.log 2>&1
-	grep -m1 'tile 5 clock gate: open in cycle [0-9]* more than 5 cycles after its last write or packet' $(BENCH_BAD_DIR)/idle.log
-	grep -q 'BENCH FAIL' $(BENCH_BAD_DIR)/idle.log
+	$(call bench_bad_case,$(BENCH_BAD_DIR),tile_clock_held_open,tse_cfg_cdc.sv,idle,tile 5 clock gate: open in cycle [0-9]* more than 5 cycles after its last write or packet)

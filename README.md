@@ -17,7 +17,7 @@ signoff run signoff/tse_tile.toml --release       SIGNOFF PASS tse_tile: 28 pass
 signoff run signoff/tse_top_eco.toml --release    SIGNOFF PASS tse_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-The ECO added 209 cells (146 for the function and 63 in repair, each listed in the stage's log), moved, resized and removed no cell of release 1.0, and routed the 311 nets on its cells again (the sign-off counts 329 nets whose routing changed); [runs/eco_chains.rst](runs/eco_chains.rst) has the record, with the slack before and after. Both levels and the ECO top are signed off: the sign-off command gives SIGNOFF PASS on tse_tile, tse_top and tse_top_eco in the clean run, and with the release bars on tse_tile and the ECO top, and every project check passes on the ECO top. The commits after e3dd8a3 add run records and documents only.
+The ECO added 209 cells (146 for the function and 63 in repair, each listed in the stage's log), moved, resized and removed no cell of release 1.0, and routed the 311 nets on its cells again (the sign-off counts 329 nets whose routing changed); [runs/eco_chains.rst](runs/eco_chains.rst) has the record, with the slack before and after. Both levels and the ECO top are signed off: the sign-off command gives SIGNOFF PASS on tse_tile, tse_top and tse_top_eco in the clean run, and with the release bars on tse_tile and the ECO top, and every project check passes on the ECO top. The commits after e3dd8a3 add run records and documents, and one (the bench's shared bad-case steps) changes how the bad cases are built, which touches no design input, view or figure; make bench-bad and make eco-bench were run again with the same results.
 
 ## Release 1.0
 

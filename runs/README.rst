@@ -348,6 +348,26 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 209 cells added
      - ``eco_chains.rst``
+   * - CI of 4aa6d99
+     - tile, top and ECO top
+     - CI, FAIL (ci-signoff-eco: the tile's stamps missing in the ECO's copy)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     -
+     - ``clean_run_1.1.rst``
+   * - clean run of 4aa6d99, stopped
+     - tile and top
+     - sign-off of the tile PASS, stopped during the top's
+     - 73.2
+     - 0
+     - 5.9
+     - 0
+     - 0
+     -
+     - ``clean_run_1.1.rst``
    * - clean run of release 1.1, make signoff at b3fd983
      - tile, top and ECO top
      - sign-off, PASS at all three, every check

@@ -27,6 +27,8 @@ Clean run of release 1.1
    * - the flow's checks and the ECO top's hand-off
      - 87.8
 
+Two runs came before it. A CI run of commit 4aa6d99 failed its step ci-signoff-eco with ``cp: cannot stat 'build/stamps/tse_tile'``: on a clean checkout CI patches the ECO's copy before any flow stage has run, and the copy then took the tile's stamps, which did not exist yet. Commit b3fd983 makes the copy take them right before its synthesis, and CI of b3fd983 passed every step (7 passed, 0 failed, 27.2 minutes). A first clean run of 4aa6d99 had passed the sign-off of the tile and was in that of the top when it was stopped, so that the clean run would be of the fixed commit.
+
 The three verdict lines:
 
 .. code-block:: text

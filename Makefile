@@ -285,6 +285,3 @@ include scripts/checks.mk
 
 include ci.mk
 include tb/bench.mk
-
-# release 1.1, an ECO on the final top of release 1.0
-include eco/eco.mk

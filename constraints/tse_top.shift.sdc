@@ -29,17 +29,22 @@ set_load 3.0 [get_ports {dac*_data[*]}]
 set_load 5.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp mac_tready sts_tready irq pwr_tx_req scan_out[*]}]
 
 # crossings between clk_tx and hclk
+# The bounds start at registers and hresetn, not at a clock, because scan_en
+# has a budget on both clocks and is no crossing. It stays timed into the scan
+# enables of both clocks.
+set transmit_starts [all_registers -clock clk_tx]
+set fabric_starts [concat [all_registers -clock hclk] [get_ports hresetn]]
 # no chain crosses between the clocks, and functional crossings keep their bound at the shift period
-set_max_delay -ignore_clock_latency -from [get_clocks clk_tx] -to [get_clocks hclk] 10000
+set_max_delay -ignore_clock_latency -from $transmit_starts -to [get_clocks hclk] 10000
 # the same bound into clk_tx
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_tx] 10000
+set_max_delay -ignore_clock_latency -from $fabric_starts -to [get_clocks clk_tx] 10000
 # the clocks stay asynchronous in shift, so no hold check applies between them
-set_false_path -hold -from [get_clocks clk_tx] -to [get_clocks hclk]
+set_false_path -hold -from $transmit_starts -to [get_clocks hclk]
 # the clocks stay asynchronous in shift, so no hold check applies between them
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_tx]
+set_false_path -hold -from $fabric_starts -to [get_clocks clk_tx]
 
 # power handshake and transmit reset
-# pwr_tx_good and tx_resetn change at any time and pass synchronizers: bound to one shift period
+# test_mode bypasses the reset synchronizer and opens the clamps on the raw pwr_tx_good, and the tester holds both steady around every capture edge: bound to one shift period
 set_max_delay -from [get_ports {pwr_tx_good tx_resetn}] 10000
 # asynchronous inputs have no clock edge to hold against
 set_false_path -hold -from [get_ports {pwr_tx_good tx_resetn}]

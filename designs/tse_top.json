@@ -73,7 +73,7 @@
       "+test=resets",
       "+test=sweep",
       "+test=power",
-      "+test=resets +seed=2"
+      "+test=chains"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,7 +45,8 @@ module tse_ahb_regs import tse_pkg::*; (
   output logic [2:0] sts_segments,
   output logic [7:0] sts_length,
   output logic [15:0] sts_gap,
-  output logic [DELAY_BITS*NUM_CHAINS-1:0] delays
+  output logic [DELAY_BITS*NUM_CHAINS-1:0] delays,
+  output logic [NUM_CHAINS-1:0] chains
 );
 
   typedef enum logic [2:0] {
@@ -125,6 +126,10 @@ module tse_ahb_regs import tse_pkg::*; (
   logic [5:0] offsets [NUM_CHAINS];
   logic [8:0] coef_count [NUM_CHAINS];
   logic [NUM_CHAINS-1:0] coef_valid;
+  logic chains_hit;
+  logic chains_taken;
+  logic chains_selected;
+  logic [31:0] chains_value;
 
   // address phase
   assign take = ahb_hsel && ahb_htrans[1] && ahb_hready;
@@ -173,13 +178,18 @@ module tse_ahb_regs import tse_pkg::*; (
   assign locked = decoded inside {REG_PREAMBLE, REG_SFD, REG_DATA, REG_SEED, REG_STS, REG_DELAY, REG_CODE};
   assign tile_write = decoded inside {REG_OFFSET, REG_COEF};
   assign queued = decoded inside {REG_PWR, REG_START, REG_OFFSET, REG_COEF};
+  // CHAINS is decoded beside the register map and overrides its error
+  assign chains_hit = ahb_haddr == 16'h0034 && ahb_hsize == 3'b010;
+  assign chains_taken = take && chains_hit && !(ahb_hwrite && busy_now);
   assign address_error = decoded == REG_NONE || ahb_hsize != 3'b010 || ahb_haddr[1:0] != 2'b00 || (ahb_hwrite && (read_only || (locked && busy_now) || (tile_write && (!tiles_ready || busy_now))));
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       phase <= PHASE_IDLE;
     end else if (take) begin
-      if (address_error) begin
+      if (chains_taken) begin
+        phase <= PHASE_ACCESS;
+      end else if (address_error) begin
         phase <= PHASE_ERROR_FIRST;
       end else if (ahb_hwrite && queued) begin
         phase <= PHASE_QUEUE_LATCH;
@@ -316,6 +326,23 @@ module tse_ahb_regs import tse_pkg::*; (
     end
   end
 
+  // chain enables, locked like the packet registers
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      chains_selected <= 1'b0;
+    end else if (take) begin
+      chains_selected <= chains_hit;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      chains <= '1;
+    end else if (write_access && chains_selected) begin
+      chains <= ahb_hwdata[NUM_CHAINS-1:0];
+    end
+  end
+
   // plain registers
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -410,7 +437,8 @@ module tse_ahb_regs import tse_pkg::*; (
     endcase
   end
 
-  assign ahb_hrdata = read_access ? read_value : '0;
+  assign chains_value = chains_selected ? 32'(chains) : '0;
+  assign ahb_hrdata = read_access ? read_value | chains_value : '0;
 
   assert property (@(posedge hclk) disable iff (!hresetn)
     !$past(phase == PHASE_ERROR_FIRST) || (phase == PHASE_ERROR_SECOND && ahb_hresp && ahb_hreadyout));

@@ -18,6 +18,7 @@ module tse_cfg_cdc import tse_pkg::*; (
   input  logic [7:0] sts_length,
   input  logic [15:0] sts_gap,
   input  logic [DELAY_BITS*NUM_CHAINS-1:0] delays,
+  input  logic [NUM_CHAINS-1:0] chains,
   output logic packet_started_event,
   output logic packet_done_event,
   output logic refused_event,
@@ -65,6 +66,7 @@ module tse_cfg_cdc import tse_pkg::*; (
   output logic [7:0] packet_sts_length,
   output logic [15:0] packet_sts_gap,
   output logic [DELAY_BITS*NUM_CHAINS-1:0] packet_delays,
+  output logic [NUM_CHAINS-1:0] packet_chains,
   input  logic chain_active,
   input  logic packet_done,
   input  logic mac_underrun,
@@ -286,6 +288,14 @@ module tse_cfg_cdc import tse_pkg::*; (
       packet_sts_length <= sts_length;
       packet_sts_gap <= sts_gap;
       packet_delays <= delays;
+    end
+  end
+
+  // The chain enables are taken as the start command leaves the queue, so
+  // that they are in place when packet_open opens the clocks.
+  always_ff @(posedge clk_tx) begin
+    if (crossing_rst_n && start_pop) begin
+      packet_chains <= chains;
     end
   end
 

@@ -6,9 +6,10 @@ module tse_power_ctrl import tse_pkg::*; (
   input  logic power_request,
   input  logic packet_active,
   input  logic [NUM_CHAINS-1:0] tile_clock_request,
+  input  logic [NUM_CHAINS-1:0] chain_enable,
   output logic pwr_tx_req,
   output logic tile_rst_n,
-  output logic isolation_enable,
+  output logic clamp_open,
   output logic [NUM_CHAINS-1:0] tile_clock_enable,
   output logic tiles_ready,
   output logic tiles_off,
@@ -43,7 +44,6 @@ module tse_power_ctrl import tse_pkg::*; (
   logic request;
   logic powered;
   logic waiting;
-  logic clamp_open;
 
   // the rail counts as up until the synchronizer has seen the pin, so that
   // DOWN cannot reach OFF early
@@ -162,7 +162,7 @@ module tse_power_ctrl import tse_pkg::*; (
       if (next_state == STATE_RESET || next_state == STATE_RELEASE) begin
         tile_clock_enable <= '1;
       end else if (next_state == STATE_ON) begin
-        tile_clock_enable <= tile_clock_request | {NUM_CHAINS{packet_active}};
+        tile_clock_enable <= tile_clock_request | ({NUM_CHAINS{packet_active}} & chain_enable);
       end else begin
         tile_clock_enable <= '0;
       end
@@ -174,7 +174,6 @@ module tse_power_ctrl import tse_pkg::*; (
 
   // the clamps close in the same cycle as the synchronized rail falls
   assign clamp_open = test_mode ? pwr_tx_good : tiles_ready && good;
-  assign isolation_enable = !clamp_open;
 
   // status and events
   assign waiting = state == STATE_UP || state == STATE_DOWN;

@@ -5,6 +5,7 @@ module tse_steer import tse_pkg::*; (
   input  logic                  chip_valid,
   input  logic                  chip_pulse,
   input  logic                  chip_negative,
+  input  logic [NUM_CHAINS-1:0] chain_enable,
   output logic [NUM_CHAINS-1:0] bcast_valid,
   output logic [NUM_CHAINS-1:0] bcast_pulse,
   output logic [NUM_CHAINS-1:0] bcast_negative
@@ -44,7 +45,12 @@ module tse_steer import tse_pkg::*; (
         bcast_negative[chain] <= 1'b0;
       end else begin
         bcast_valid[chain] <= chip_valid;
-        if (chip_valid) begin
+        // a chain left out of the packet sees only zero chips, so that its
+        // window stays clear whenever its tile is clocked
+        if (!chain_enable[chain]) begin
+          bcast_pulse[chain] <= 1'b0;
+          bcast_negative[chain] <= 1'b0;
+        end else if (chip_valid) begin
           bcast_pulse[chain] <= |(tap_pulse & tap_select);
           bcast_negative[chain] <= |(tap_negative & tap_select);
         end

@@ -69,6 +69,7 @@ module tse_top import tse_pkg::*; (
   logic [7:0] sts_length;
   logic [15:0] sts_gap;
   logic [DELAY_BITS*NUM_CHAINS-1:0] delays;
+  logic [NUM_CHAINS-1:0] chains;
   logic packet_started_event;
   logic packet_done_event;
   logic refused_event;
@@ -108,7 +109,7 @@ module tse_top import tse_pkg::*; (
   logic power_timeout;
   logic power_lost;
   logic tile_rst_n;
-  logic isolation_enable;
+  logic tile_clamp_open;
   logic [NUM_CHAINS-1:0] tile_clock_enable;
   logic [NUM_CHAINS-1:0] tile_cfg_valid;
   logic tile_cfg_offset;
@@ -131,6 +132,8 @@ module tse_top import tse_pkg::*; (
   logic [7:0] packet_sts_length;
   logic [15:0] packet_sts_gap;
   logic [DELAY_BITS*NUM_CHAINS-1:0] packet_delays;
+  logic [NUM_CHAINS-1:0] packet_chains;
+  logic [NUM_CHAINS-1:0] dac_chain_enable;
   logic mac_valid;
   logic [31:0] mac_data;
   logic mac_last;
@@ -233,7 +236,8 @@ module tse_top import tse_pkg::*; (
     .sts_segments(sts_segments),
     .sts_length(sts_length),
     .sts_gap(sts_gap),
-    .delays(delays)
+    .delays(delays),
+    .chains(chains)
   );
 
   tse_mac_fifo u_mac_fifo (
@@ -352,6 +356,7 @@ module tse_top import tse_pkg::*; (
     .sts_length(sts_length),
     .sts_gap(sts_gap),
     .delays(delays),
+    .chains(chains),
     .packet_started_event(packet_started_event),
     .packet_done_event(packet_done_event),
     .refused_event(refused_event),
@@ -398,6 +403,7 @@ module tse_top import tse_pkg::*; (
     .packet_sts_length(packet_sts_length),
     .packet_sts_gap(packet_sts_gap),
     .packet_delays(packet_delays),
+    .packet_chains(packet_chains),
     .chain_active(chain_active),
     .packet_done(packet_done),
     .mac_underrun(mac_underrun),
@@ -416,9 +422,10 @@ module tse_top import tse_pkg::*; (
     .power_request(power_request),
     .packet_active(packet_open),
     .tile_clock_request(tile_clock_request),
+    .chain_enable(packet_chains),
     .pwr_tx_req(pwr_tx_req),
     .tile_rst_n(tile_rst_n),
-    .isolation_enable(isolation_enable),
+    .clamp_open(tile_clamp_open),
     .tile_clock_enable(tile_clock_enable),
     .tiles_ready(tiles_ready),
     .tiles_off(tiles_off),
@@ -483,6 +490,7 @@ module tse_top import tse_pkg::*; (
     .chip_valid(chip_valid),
     .chip_pulse(chip_pulse),
     .chip_negative(chip_negative),
+    .chain_enable(packet_chains),
     .bcast_valid(bcast_valid),
     .bcast_pulse(bcast_pulse),
     .bcast_negative(bcast_negative)
@@ -493,6 +501,10 @@ module tse_top import tse_pkg::*; (
   assign dac_clear_all = !tx_rst_n || hclk_down || dac_clear;
 
   for (genvar c = 0; c < NUM_CHAINS; c++) begin : g_chain
+    // a chain left out of the packet keeps its dac row stopped while the
+    // packet is open, so that its lanes hold the zero of the last clear
+    assign dac_chain_enable[c] = dac_clock_enable && (packet_chains[c] || !packet_open);
+
     tse_clock_gate u_tile_gate (
       .clk(clk_tx),
       .enable(tile_clock_enable[c]),
@@ -502,7 +514,7 @@ module tse_top import tse_pkg::*; (
 
     tse_clock_gate u_dac_gate (
       .clk(clk_tx),
-      .enable(dac_clock_enable),
+      .enable(dac_chain_enable[c]),
       .test_enable(scan_en),
       .gated_clk(dac_clk[c])
     );
@@ -510,7 +522,7 @@ module tse_top import tse_pkg::*; (
     tse_iso_clamp u_clamp (
       .clk(dac_clk[c]),
       .clear(dac_clear_all),
-      .isolation_enable(isolation_enable),
+      .clamp_open(tile_clamp_open),
       .tile_samples(tile_samples[c]),
       .tile_scan_out(tile_scan_out[c]),
       .dac_data(dac_data[c]),
@@ -682,7 +694,7 @@ module tse_top import tse_pkg::*; (
 
   // clamps and tile clocks follow the power state
   assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
-    test_mode || tiles_ready || isolation_enable);
+    test_mode || tiles_ready || !tile_clamp_open);
 
   assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
     test_mode || pwr_tx_req || (tile_clock_enable == '0 && !tile_rst_n));

@@ -35,25 +35,21 @@ checks: bench check-scan check-isolation check-flat-timing check-power check-cel
 checks-bad: bench-bad check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
 	check-upf-bad
 
-# Release 1.0 to GDS with its hand-off, the ECO of release 1.1 on it, the
-# sign-off of each level and of the ECO top, the project's own checks on the
-# ECO top and the flow's checks. Release 1.0's own checks were recorded for
-# it and are left to make checks. Each failure is noted and the rest still
-# run. The sign-off runs stand on lines of their own, since make -n runs every
-# line that calls make. RECORD=--record writes the sign-off runs' figures to
-# runs/signoff.csv in place of comparing them with it.
+# Both levels to GDS with their hand-off, the sign-off of each level, the
+# project's own checks and their bad inputs, and the flow's checks. Each
+# failure is noted and the rest still run. The sign-off runs stand on lines
+# of their own, since make -n runs every line that calls make.
+# RECORD=--record writes the sign-off runs' figures to runs/signoff.csv in
+# place of comparing them with it.
 signoff:
 	$(MAKE) handoff
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
-	$(MAKE) eco-chains || echo "the ECO of release 1.1" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_tile.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_tile" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_top.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top" >> $(CHECKS)/signoff.failed
-	signoff run signoff/tse_top_eco.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top_eco" >> $(CHECKS)/signoff.failed
-	$(MAKE) -k eco-checks || echo "the project's checks on the ECO top" >> $(CHECKS)/signoff.failed
-	$(MAKE) -k eco-checks-bad || echo "the project's checks on bad inputs at the ECO top" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k checks || echo "the project's checks" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k checks-bad || echo "the project's checks on bad inputs" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k ci-flow || echo "the flow's checks" >> $(CHECKS)/signoff.failed
-	$(MAKE) handoff-eco || echo "the hand-off of the ECO top" >> $(CHECKS)/signoff.failed
 	test ! -s $(CHECKS)/signoff.failed || (echo "failed:"; cat $(CHECKS)/signoff.failed; false)
 
 # netlists and parasitics
@@ -206,11 +202,17 @@ endef
 power_ratio = CHECK_NETLISTS=$(1) CHECK_OUT=$(2) CHECK_LIBS="$(call corner_libs,TT) $(RAM_LIB)" \
 	$(call check_session,scripts/check_power.tcl) > $(2)/power.log 2>&1
 
+# The idle run is judged against the full workload and against the workload
+# with chains 4 to 7 left out by CHAINS.
 check-power: check-netlists $(CHECK_CELLS)
 	$(call power_run,idle,idle_start_ns,$(CHECK_NETLISTS),$(CHECKS)/power)
 	$(call power_run,workload,burst_start_ns,$(CHECK_NETLISTS),$(CHECKS)/power)
 	$(call power_ratio,$(CHECK_NETLISTS),$(CHECKS)/power) || (tail -20 $(CHECKS)/power/power.log; false)
 	grep '^idle\|^workload' $(CHECKS)/power/power.log
+	$(call power_run,workload,burst_start_ns,$(CHECK_NETLISTS),$(CHECKS)/power_chains,+chains=0f)
+	cp $(CHECKS)/power/idle.pins.saif $(CHECKS)/power_chains/
+	$(call power_ratio,$(CHECK_NETLISTS),$(CHECKS)/power_chains) || (tail -20 $(CHECKS)/power_chains/power.log; false)
+	grep '^idle\|^workload' $(CHECKS)/power_chains/power.log
 
 # tile clocks and DAC rows that never stop must fail
 check-power-bad: check-netlists $(CHECK_CELLS)

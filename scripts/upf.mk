@@ -47,7 +47,7 @@ check-upf-bad: upf-rtl-names
 	mkdir -p $(UPF_CHECKS)/bad
 	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_missing_isolation,^FAIL tse_top: 228 outputs of u_tile5 covered by no isolation strategy)
 	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_wrong_object,^FAIL tse_top: create_power_domain PD_TILE8: instance u_tile8 does not exist)
-	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_wrong_sense,^FAIL tse_top: ISO_TILE3: 228 clamps not held at 0 by _07004_ high)
+	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_wrong_sense,^FAIL tse_top: ISO_TILE3: 228 clamps not held at 0 by tile_clamp_open high)
 	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_unknown_command,^FAIL tse_top: .*upf_unknown_command.upf line [0-9]*: invalid command name "set_port_attributes")
 	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_unparsed,^FAIL tse_top: .*upf_unparsed.upf line [0-9]*: unparsed to the end of the file)
 	$(call upf_bad,tse_top,$(TOP_CHECK_ODB),upf_name_not_in_rtl,^FAIL tse_top: u_tx_reset_sync.first.*_DFF_PN0_/VDD is no cell or wire of the RTL of tse_top (port of VDD_AO))

@@ -14,7 +14,7 @@ BENCH_CELLS := $(firstword $(wildcard tb/models/icg_cell.sv) $(BENCH_DIR)/models
 	$(firstword $(wildcard tb/models/fakeram_256x64.sv) $(BENCH_DIR)/models/fakeram_256x64.sv)
 
 BENCH_RUNS := test=workload test=idle test=preamble test=sts test=offsets test=packets test=streams \
-	test=ahb test=resets test=sweep test=power test=resets,seed=2
+	test=ahb test=resets test=sweep test=power test=resets,seed=2 test=chains
 
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tse_tb
 
@@ -70,9 +70,15 @@ define bench_bad_case
 	grep -q 'BENCH FAIL' $(1)/$(4).log
 endef
 
-# the clock gate probe must fail on a tile clock that stays open once tile 5's window is empty
+# The clock gate probe must fail on a tile clock that stays open once tile
+# 5's window is empty, and test=chains on steering that ignores a disabled
+# chain in an abort, on enables that never reach the packet, and (through the
+# probe) on a disabled chain's DAC row clocked through the packet.
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
 
 .PHONY: bench-bad
 bench-bad:
-	$(call bench_bad_case,$(BENCH_BAD_DIR),tile_clock_held_open,tse_cfg_cdc.sv,idle,tile 5 clock gate: open in cycle [0-9]* more than 5 cycles after its last write or packet)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/tile_clock_held_open,tile_clock_held_open,tse_cfg_cdc.sv,idle,tile 5 clock gate: open in cycle [0-9]* more than 5 cycles after its last write or packet)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/chains_steer_not_gated,chains_steer_not_gated,tse_steer.sv,chains,chain 0 back in after the abort: dac0 has [0-9]* mismatching cycles)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/chains_ignored,chains_ignored,tse_cfg_cdc.sv,chains,dac0 has [0-9]* mismatching cycles)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/chains_dac_row_ignored,chains_dac_row_ignored,tse_top.sv,chains,dac row 0 clock gate: open in cycle [0-9]* in a packet that leaves the chain out)

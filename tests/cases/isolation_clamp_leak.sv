@@ -3,7 +3,7 @@
 module tse_iso_clamp import tse_pkg::*; (
   input  logic clk,
   input  logic clear,
-  input  logic isolation_enable,
+  input  logic clamp_open,
   input  logic [LANE_BUS_BITS-1:0] tile_samples,
   input  logic [TILE_SCAN_CHAINS-1:0] tile_scan_out,
   output logic [LANE_BUS_BITS-1:0] dac_data,
@@ -12,7 +12,7 @@ module tse_iso_clamp import tse_pkg::*; (
 
   logic [LANE_BUS_BITS-1:0] clamped;
 
-  assign clamped = tile_samples & {{(LANE_BUS_BITS - 1){!isolation_enable}}, 1'b1};
+  assign clamped = tile_samples & {{(LANE_BUS_BITS - 1){clamp_open}}, 1'b1};
   assign scan_out = tile_scan_out;
 
   always_ff @(posedge clk) begin

@@ -214,6 +214,34 @@ check-power: check-netlists $(CHECK_CELLS)
 	$(call power_ratio,$(CHECK_NETLISTS),$(CHECKS)/power_chains) || (tail -20 $(CHECKS)/power_chains/power.log; false)
 	grep '^idle\|^workload' $(CHECKS)/power_chains/power.log
 
+# The workload's power by level, unit and kind, from the power check's
+# netlists and activity, and the sign-off's report of the tile where a run of
+# its power check has left one (SIGNOFF_POWER, a sign-off output folder).
+BREAKDOWN := build/power_breakdown
+SIGNOFF_POWER ?= build/signoff/tse_tile
+
+.PHONY: power-breakdown
+power-breakdown:
+	test -s $(CHECKS)/power/workload.pins.saif -a -s $(CHECKS)/power/power.log
+	mkdir -p $(BREAKDOWN)/signoff_tile
+	rm -f $(BREAKDOWN)/signoff_tile/instances.tsv
+	! test -s $(SIGNOFF_POWER)/power/instances.tsv || cp $(SIGNOFF_POWER)/power/instances.tsv $(BREAKDOWN)/signoff_tile/
+	CHECK_NETLISTS=$(CHECK_NETLISTS) CHECK_OUT=$(CHECKS)/power CHECK_LIBS="$(call corner_libs,TT) $(RAM_LIB)" \
+		BREAKDOWN_OUT=$(BREAKDOWN) $(call check_session,scripts/power_breakdown.tcl) > $(BREAKDOWN)/power_breakdown.log 2>&1 || \
+		(tail -20 $(BREAKDOWN)/power_breakdown.log; false)
+	python3 scripts/power_breakdown.py --libs $(call corner_libs,TT) $(RAM_LIB) --out $(BREAKDOWN) > $(BREAKDOWN)/breakdown.txt || \
+		(tail -20 $(BREAKDOWN)/breakdown.txt; false)
+	grep -A12 '^power by level' $(BREAKDOWN)/breakdown.txt
+	tail -4 $(BREAKDOWN)/breakdown.txt
+
+# a power check's figure that the table does not add up to must fail
+.PHONY: power-breakdown-bad
+power-breakdown-bad:
+	test -s $(BREAKDOWN)/instances.tsv
+	! python3 scripts/power_breakdown.py --libs $(call corner_libs,TT) $(RAM_LIB) --out $(BREAKDOWN)/bad \
+		--power-log tests/cases/power_breakdown_wrong_total.log > $(BREAKDOWN)/bad.txt
+	grep '^FAIL the table does not add up to the power check' $(BREAKDOWN)/bad.txt
+
 # tile clocks and DAC rows that never stop must fail
 check-power-bad: check-netlists $(CHECK_CELLS)
 	$(call export_netlist,tse_top,$(TOP_CHECK_ODB),$(CHECKS)/bad/power,tests/cases/power_gates_open.tcl)

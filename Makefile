@@ -282,6 +282,7 @@ clean-top:
 	rm -rf build/tse_top
 
 include scripts/checks.mk
+include scripts/pins.mk
 
 include ci.mk
 include tb/bench.mk

@@ -286,3 +286,4 @@ include scripts/pins.mk
 
 include ci.mk
 include tb/bench.mk
+include tests/start_reset.mk

@@ -26,7 +26,7 @@ ci-signoff-top:
 ci-signoff-tile:
 	signoff run signoff/tse_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tse_tile -j $(CI_JOBS)
 
-# the bench with the tile clock gate probe, which the sign-off's bench leaves out,
-# and its bad cases
-ci-bench: bench bench-bad
+# the bench with the tile clock gate probe, which the sign-off's bench leaves
+# out, the reset sweep across a START's crossing, and their bad cases
+ci-bench: bench bench-bad check-start-reset check-start-reset-bad
 

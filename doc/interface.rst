@@ -321,7 +321,7 @@ Chain enables
 
 Products with fewer than eight antennas leave chains unused. CHAINS.ENABLE (from release 1.1) has one bit per chain, and a chain whose bit is 0 takes no part in the packets that start while it is 0. CHAINS resets to 0xFF with hresetn, so that firmware that never writes it sees every chain as in release 1.0, and tx_resetn leaves it unchanged. It is locked like the packet registers: a write while BUSY is 1 (including the address phase behind an accepted START) gets ERROR and changes nothing, and a read returns the value at any time. Bits [31:8] read as zero.
 
-The packet takes ENABLE when its START leaves the command queue, together with the other locked registers. From then until the clocks are gated after DONE, or after the drain of an aborted packet, a chain whose bit was 0:
+The START carries the ENABLE value of its accepted write through the command queue, and the packet takes it when the START leaves the queue, together with the other locked registers. Because CHAINS cannot change while BUSY is 1, this is the value that CHAINS holds then, and an hresetn right after the START cannot give the packet enables that were never written for it. From then until the clocks are gated after DONE, or after the drain of an aborted packet, a chain whose bit was 0:
 
 - keeps its 224 DAC lanes at zero, because its DAC row takes no clock edge and holds the zero of the last packet, reset or abort,
 - keeps its tile clock gated, except to finish an OFFSET or COEF write that was executed before the START (at most five cycles, all before the packet's first chip reaches the chain), for a write executed during the drain of an aborted packet, and in the power controller's RESET and RELEASE states, which run every tile clock,

@@ -111,6 +111,7 @@ module tse_ahb_regs import tse_pkg::*; (
   logic [31:0] read_value;
   logic [1:0] command_kind;
   logic [2:0] command_chain;
+  logic [COEF_BITS-1:0] command_data;
 
   logic busy;
   logic power_on;
@@ -272,7 +273,10 @@ module tse_ahb_regs import tse_pkg::*; (
 
   assign command_chain = selected == REG_COEF ? address[13:11] : index;
   assign command_valid = queue_push;
-  assign command = {command_kind, command_chain, address[10:5], address[4:2], queued_data};
+  // A START carries the chain enables in its queue word, so the packet never
+  // reads CHAINS across the crossing, where hresetn could be changing it.
+  assign command_data = selected == REG_START ? COEF_BITS'(chains) : queued_data;
+  assign command = {command_kind, command_chain, address[10:5], address[4:2], command_data};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

@@ -18,7 +18,6 @@ module tse_cfg_cdc import tse_pkg::*; (
   input  logic [7:0] sts_length,
   input  logic [15:0] sts_gap,
   input  logic [DELAY_BITS*NUM_CHAINS-1:0] delays,
-  input  logic [NUM_CHAINS-1:0] chains,
   output logic packet_started_event,
   output logic packet_done_event,
   output logic refused_event,
@@ -291,11 +290,13 @@ module tse_cfg_cdc import tse_pkg::*; (
     end
   end
 
-  // The chain enables are taken as the start command leaves the queue, so
-  // that they are in place when packet_open opens the clocks.
+  // The chain enables come with the start command and are taken as it
+  // leaves the queue, so that they are in place when packet_open opens the
+  // clocks. They are taken also in the first cycle of a crossing reset, in
+  // which the start still opens packet_open for a cycle.
   always_ff @(posedge clk_tx) begin
-    if (crossing_rst_n && start_pop) begin
-      packet_chains <= chains;
+    if (start_pop) begin
+      packet_chains <= held_data[NUM_CHAINS-1:0];
     end
   end
 

@@ -356,7 +356,6 @@ module tse_top import tse_pkg::*; (
     .sts_length(sts_length),
     .sts_gap(sts_gap),
     .delays(delays),
-    .chains(chains),
     .packet_started_event(packet_started_event),
     .packet_done_event(packet_done_event),
     .refused_event(refused_event),

@@ -133,12 +133,6 @@ reason = "packet configuration held in the AHB registers and captured in clk_tx 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.chains"]
-to = ["u_cfg_cdc.packet_chains"]
-reason = "chain enables held in the AHB register CHAINS and captured in clk_tx at packet start, on the START command from the queue"
-
-[[crossing]]
-scheme = "qualified"
 from = ["u_sequencer.ts_first", "u_sequencer.ts_rmarker"]
 to = ["u_ahb_regs.ts_first_held", "u_ahb_regs.ts_rmarker_held"]
 reason = "timestamps held in clk_tx and taken into hclk on a synchronized event toggle"

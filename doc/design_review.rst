@@ -121,7 +121,7 @@ The chain enables of release 1.1 and their ECO were reviewed in the same way, fr
      - A disabled chain's tile could take chips and keep them: with the rail lost during a packet and PWR written again, RESET and RELEASE clock every tile while chips still pass, and after an hresetn abort a queued OFFSET or COEF write clocks the tile during the drain. The chain's first packet after it is enabled again then carried stale terms.
      - high
      - The broadcast pulse and polarity registers of a chain left out of the packet are held at zero (tse_steer), so its tile only ever takes zero chips.
-     - tb +test=chains (both sequences, then the chain checked against the model), bad case eco_steer_not_gated fails it
+     - tb +test=chains (both sequences, then the chain checked against the model), bad case chains_steer_not_gated fails it
    * - E2
      - hresetn asserted within about 0.6 ns after a START push returns CHAINS to ones while the START can still leave the queue, so packet_chains may sample a changing value.
      - medium
@@ -147,3 +147,54 @@ The chain enables of release 1.1 and their ECO were reviewed in the same way, fr
      - low
      - The specification was reworded for each.
      - tb +test=chains with the gate probe of make bench (its exemptions follow the wording)
+
+Release 2.0
+-----------
+
+The term stage of the tile and the chain enables in the START command were worked through in the same way, from the specification and the plan's section Power (release 2.0), against the drafted RTL, by a reviewer who had no part in either. The cases were a coefficient write between packets, an OFFSET write and its lane selects, writes in the drain of an hresetn abort and of a tx_resetn abort followed by a new packet, a tile reset in a packet, a disabled chain's tile clock gated and opened again with chips in the window, START with ENABLE at 0x00 and 0xFF, hresetn in each part of a START's crossing, a refused START, and a queue word of another kind. The DAC ports of all thirteen bench runs were compared cycle by cycle with release 1.1's RTL and were equal, and so were the tile outputs except in P4's case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A START whose start_pop fell in the first cycle of a crossing reset opened packet_open for a cycle while packet_chains, loaded only out of reset, kept the last packet's enables, so the tile clocks and DAC rows of chains that the START left out opened for that cycle. Release 1.1 did the same.
+     - medium
+     - packet_chains is loaded at every start_pop.
+     - make check-start-reset (16 of 122 offsets failed on the draft, none on the fix)
+   * - P2
+     - The README still listed the 0.6 ns case as open, and the plan did not say why packet_chains is loaded in a crossing reset.
+     - low
+     - Both reworded.
+     - README, plan (Chain enables in the start command)
+   * - P3
+     - The stage 3 to 4 path, term logic and carry-save tree in one cycle, became the tile's worst path: 42.4 ps at synthesis and, in a draft with one phase select for each window copy driving 336 gates, little margin at placement.
+     - medium
+     - A phase select for each lane, and the tile's timing judged at placement and after the tree. Stage 3 inside each lane was tried and gave more slack at placement but 2.0 mW more in the workload.
+     - tile placement at SS (15.3 ps with ideal clocks), sign-off slack of tse_tile (37.7 ps at SS), run record Term stage
+   * - P4
+     - Equal ports now depend on the DAC clear in an abort's drain: after an hresetn abort with chain 0 at delay 31, OFFSET and COEF writes during the drain reached the bank with chips in the window, and chain 0's tile output differed from release 1.1 in one cycle, while its DAC lanes were cleared.
+     - low
+     - An assertion in tse_top: a tile write in an open packet comes only with the DAC clear. None of the bench runs writes a changed coefficient to an enabled chain with chips in its window, and the bench is locked.
+     - the assertion in every bench run (held, and a spoiled copy of it fails test=offsets)
+   * - P5
+     - The power saving was not measured: the sign-off's power counts no glitches, and the term logic now feeds the tree directly.
+     - low
+     - Measured with the workload's activity on the routed design, and the glitches that zero-delay activity leaves out are named in the run records.
+     - make check-power and power-breakdown, run record Term stage
+   * - P6
+     - The tile's outline shrinks to 74.304 x 77.760 um and the top's to about 668 um wide, which the pin check, the plan and the integration notes must state.
+     - low
+     - flow/pins/stated_changes.txt states the outline and positions of both levels, and the documents give the new outlines.
+     - make check-pins, plan (Floorplan), integration notes
+   * - P7
+     - The plan gave the draft's 92 flops and fanout of 336, and its pipeline table still showed the terms in stage 3.
+     - low
+     - The plan gives the RTL's 128 flops and fanout of 84 and the new stage 3.
+     - plan (Tile and FIR, Power (release 2.0))
+

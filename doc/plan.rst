@@ -203,10 +203,10 @@ A coefficient for phase p and tap j is stored at lane (p + off) mod 16, slot ((p
      - chip window copies and lane selects
      - 2
    * - tile
-     - terms
+     - chip window copies and lane selects, a cycle later (terms in release 1.1)
      - 3
    * - tile
-     - carry-save partial sums
+     - terms and carry-save partial sums
      - 4
    * - tile
      - final sum, saturation, output register
@@ -402,3 +402,31 @@ The crossing of chains into packet_chains is held data like the other locked reg
 A disabled chain's DAC row needs no clear of its own, because its register only ever takes the zero of a reset, an abort or the end of a drained packet while the chain is out. All new cells are in the always-on domain, and no tile output gains a path that bypasses the clamps.
 
 The ECO top has its own sign-off configuration (signoff/tse_top_eco.toml) with the same limits. Its [frozen] table starts from release 1.0's final DEF and keeps ports, pins, pin order, outline, placement and the clock tree, with the new flops listed as the clock tree's only new sinks. Its equivalence reference is the patched RTL, synthesized in the copy with the settings of release 1.0.
+
+Power (release 2.0)
+-------------------
+
+Release 2.0 implements both levels again from RTL, with CHAINS in the RTL, and takes the full-load power down at its causes. In release 1.1's workload the tiles take 90% of the 101.8 mW of standard-cell power, leakage is under 1%, and inside the tile the flops that are loaded in every cycle of a packet take most of it, with the clock buffers that drive them (run record Power before release 2.0).
+
+Term stage
+~~~~~~~~~~
+
+Stage 3 of release 1.1 held every lane's seven 12-bit terms and their seven negate bits, 1,456 flops in each tile, loaded in every cycle. A term is a fixed function of the lane's coefficient bank, its phase select, its newest bit and two positions of its window copy. Release 2.0 holds those inputs in stage 3 in place of the terms: the four window copies again (window_positive_late, window_negative_late, 64 flops), a phase select for each lane (slot_select_late, 48 flops) and the lane selects (newest_late, 16 flops), 128 flops in each tile. The terms are formed ahead of the carry-save tree, in the same cycle as the tree. Each lane has its own copy of the phase select, because a copy for each window copy drives 336 gates, which at placement cost the stage 3 to 4 path about 10 ps and its buffers switch in every cycle. The pipeline keeps its depth and its latency of 6 cycles.
+
+The samples are those of release 1.1 in every cycle as long as a coefficient does not change while the window holds a chip, because a term now reads its coefficient one cycle later than its window bits. A bank is written only through the command queue, and OFFSET and COEF writes are accepted only while BUSY is 0. A write therefore reaches a tile between packets, once the last packet's drain has emptied its window, or in the drain of an aborted packet, whose DAC rows are cleared, and a new START waits until that drain has ended. An assertion in tse_top holds that no tile write comes in an open packet without the DAC clear. Stage 3 has no reset, as the terms had none. It takes the cleared window one cycle after stage 2, so the samples are still zero from the fourth edge after the reset is sampled.
+
+The stage 3 to 4 path holds the term logic and the carry-save tree, and is now the tile's worst path. At placement it had 15.3 ps of setup slack at SS with ideal clocks (33.3 ps in release 1.1), and the tile's sign-off found 37.7 ps after the tree and repair (73.2 ps in release 1.1). Stage 3 could also stand inside each lane, 20 flops a lane, which gave 25.3 ps at placement but 2.0 mW more in the workload, so the copies stay in the tile (run record Term stage).
+
+The tile's cells shrink by 1,328 flops, so the outline is derived again as in Floorplan, and both levels keep their ports, pin order, sides and layers. flow/pins holds release 1.1's pin tables, written from its build, and flow/pins/stated_changes.txt states the two kinds of change that release 2.0 makes at each level: the outline, and the positions along each side that follow from it. The check-pins target fails on any other difference.
+
+Chain enables in the start command
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 packet_chains sampled the hclk register CHAINS on clk_tx when the START left the queue. CHAINS cannot change between an accepted START and the fall of BUSY, except that hresetn returns it to ones, and an hresetn asserted within about 0.6 ns after the START's push could be sampled as it changed. In release 2.0 the START's queue word carries CHAINS in its data field, written in the same hclk cycle as the push, and packet_chains takes the field of the held command at start_pop. The enables therefore cross as queue data, under the queue's own qualification, and no clk_tx register reads CHAINS. The START's GO bit is used only on the hclk side, so nothing on the clk_tx side reads the field for another purpose.
+
+packet_chains is loaded at every start_pop, also in the first cycle of a crossing reset. start_pop can still come in that cycle, because the held command is cleared only at its end, and it opens packet_open for a cycle. Had packet_chains kept the last packet's enables, the tile clocks and DAC rows of chains that the START left out would have opened for that cycle.
+
+DAC row enables
+~~~~~~~~~~~~~~~
+
+Each DAC row's clock gate takes dac_clock_enable and its chain's term (packet_chains bit or no open packet), formed from registers of the north strip. In release 1.1 the ECO added that term as a gate ahead of the buffers of each enable, with eight new nets routed beside the finished clock spine, and the spine's first segment gained 2.7 fF. In release 2.0 the term is part of the synthesized enable logic and is placed and routed with the rest of the top, before the spine's wiring is fixed, so the enables take their own tracks like any signal of the band.

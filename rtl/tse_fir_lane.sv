@@ -72,11 +72,9 @@ module tse_fir_lane import tse_pkg::*; (
     assign chip_positive = newest ? window_positive[tap] : window_positive[tap + 1];
     assign chip_negative = newest ? window_negative[tap] : window_negative[tap + 1];
 
-    // a negated term is stored inverted, its +1 goes into the tree
-    always_ff @(posedge clk) begin
-      term[tap] <= (selected & {COEF_BITS{chip_positive}}) | (~selected & {COEF_BITS{chip_negative}});
-      negate[tap] <= chip_negative;
-    end
+    // a negated term enters inverted, its +1 goes into the tree
+    assign term[tap] = (selected & {COEF_BITS{chip_positive}}) | (~selected & {COEF_BITS{chip_negative}});
+    assign negate[tap] = chip_negative;
   end
 
   // carry-save tree

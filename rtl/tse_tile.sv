@@ -41,12 +41,17 @@ module tse_tile import tse_pkg::*; (
   logic [FIR_SPAN:0] window_negative [WINDOW_COPIES];
   logic [NUM_SLOTS-1:0] slot_select [WINDOW_COPIES];
   logic [NUM_LANES-1:0] newest;
+  logic [FIR_SPAN:0] window_positive_late [WINDOW_COPIES];
+  logic [FIR_SPAN:0] window_negative_late [WINDOW_COPIES];
+  logic [NUM_SLOTS-1:0] slot_select_late [NUM_LANES];
+  logic [NUM_LANES-1:0] newest_late;
 
   // input register
   // The reset is registered beside the inputs, so that stage 1 drops every
-  // transfer sampled in reset and takes the first one after it. Stages 2 to 4
-  // have no reset of their own: they load zero terms from the cleared window,
-  // so the samples are zero from the fourth edge after the reset is sampled.
+  // transfer sampled in reset and takes the first one after it. Stages 3 to 5
+  // have no reset of their own: they load the cleared window and the zero
+  // terms that it gives, so the samples are zero from the fourth edge after
+  // the reset is sampled.
   always_ff @(posedge clk_tx) begin
     reset_q <= !tile_rst_n;
     chip_valid_q <= chip_valid;
@@ -130,6 +135,27 @@ module tse_tile import tse_pkg::*; (
     end
   end
 
+  // term selects
+  // Stage 3 holds the window and the selects a cycle longer in place of the
+  // lanes' 1,456 term flops, and the terms are formed ahead of the carry-save
+  // tree, so a term takes its coefficient a cycle later than the window. A
+  // bank is written only with the window empty, where every term is zero, or
+  // in the drain of an aborted packet, whose samples never reach the DAC.
+  // Each lane has its own phase select, which drives 84 term gates.
+  for (genvar copy = 0; copy < WINDOW_COPIES; copy++) begin : g_late
+    always_ff @(posedge clk_tx) begin
+      window_positive_late[copy] <= window_positive[copy];
+      window_negative_late[copy] <= window_negative[copy];
+    end
+  end
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_select_late
+    always_ff @(posedge clk_tx) begin
+      slot_select_late[lane] <= slot_select[lane / LANES_PER_COPY];
+      newest_late[lane] <= newest[lane];
+    end
+  end
+
   // lanes
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     tse_fir_lane u_lane (
@@ -139,10 +165,10 @@ module tse_tile import tse_pkg::*; (
       .write_slot(write_slot),
       .write_tap(write_tap),
       .write_data(write_data),
-      .slot_select(slot_select[lane / LANES_PER_COPY]),
-      .newest(newest[lane]),
-      .window_positive(window_positive[lane / LANES_PER_COPY]),
-      .window_negative(window_negative[lane / LANES_PER_COPY]),
+      .slot_select(slot_select_late[lane]),
+      .newest(newest_late[lane]),
+      .window_positive(window_positive_late[lane / LANES_PER_COPY]),
+      .window_negative(window_negative_late[lane / LANES_PER_COPY]),
       .sample(samples[lane * SAMPLE_BITS +: SAMPLE_BITS])
     );
   end

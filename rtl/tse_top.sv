@@ -691,6 +691,11 @@ module tse_top import tse_pkg::*; (
   assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
     !start || (tiles_ready && packet_clock_enable && !chain_active));
 
+  // A tile takes a coefficient a cycle after its window, so a write may reach
+  // a tile in a packet only in an abort's drain, whose DAC rows are cleared.
+  assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
+    tile_cfg_valid == '0 || !packet_open || dac_clear_all);
+
   // clamps and tile clocks follow the power state
   assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
     test_mode || tiles_ready || !tile_clamp_open);

@@ -29,6 +29,8 @@ TILE_RULES = [
     ("coefficient banks", "coefficient registers", LANE + r"g_tap\[\d+\]\.g_slot\[\d+\]\.coefficient\["),
     ("coefficient banks", "bank clock gates", LANE + r"u_bank_gate\."),
     ("term registers", "term, negate", LANE + r"(term|negate)\["),
+    ("window and selects a cycle later", "the *_late copies",
+     r"(window_positive_late|window_negative_late|slot_select_late|newest_late)\["),
     ("partial registers", "partial_sum, partial_carry", LANE + r"partial_(sum|carry)\["),
     ("output registers", "sample", LANE + r"sample\["),
 ]
@@ -39,13 +41,14 @@ TILE_LOGIC = {
     "chip window and phase select": "chip window and phase select",
     "coefficient banks": "coefficient banks",
     "term registers": "term select logic",
+    "window and selects a cycle later": "window and selects a cycle later",
     "partial registers": "carry-save tree",
     "output registers": "final adder and saturation",
 }
 
 TILE_UNITS = [
     "input registers and write decode", "chip window and phase select", "coefficient banks",
-    "term select logic", "term registers", "carry-save tree", "partial registers",
+    "term select logic", "term registers", "window and selects a cycle later", "carry-save tree", "partial registers",
     "final adder and saturation", "output registers", "clock tree buffers",
     "hold and repair buffers", "port buffers", "others", "unassigned",
 ]

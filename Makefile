@@ -21,7 +21,7 @@ TOP_CTS_INPUTS := flow/after_tree.tcl flow/tse_top/clock_tree.tcl flow/tse_top/c
 	flow/tse_top/clock_report.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
 ECO_INPUTS := flow/eco.tcl
 # the top's tree and ECO also read the flow's scan_en constraints (SCAN_SDC)
-TOP_ECO_INPUTS := $(ECO_INPUTS) constraints/tse_top.scan.sdc
+TOP_ECO_INPUTS := $(ECO_INPUTS) constraints/tse_top.scan.sdc flow/tse_top/clamp_net.tcl
 
 # the tile's hand-off views, which the top is synthesized and laid out with
 TILE_VIEWS := $(TILE_FINAL)/tse_tile.lef $(TILE_FINAL)/tse_tile_slow.lib $(TILE_FINAL)/tse_tile_typical.lib \
@@ -134,10 +134,15 @@ final-top: $(TOP_RESULTS)/6_final.gds
 eco-top: $(TOP_FINAL)/6_final.gds
 views-top: $(TOP_VIEWS)
 
+# The power controller keeps its borders, so that the clamp enable leaves it
+# on one net, the root that the UPF names, and no gate of the clamps takes
+# its terms apart.
+TOP_KEPT := tse_power_ctrl
+
 $(STAMPS)/tse_top/synth: $(TOP_SOURCES) constraints/tse_top.sdc tools/synth.tcl $(TILE_VIEWS) FORCE
-	$(call stamp,$(SYNTH_SETTINGS))
+	$(call stamp,$(SYNTH_SETTINGS) $(TOP_KEPT))
 build/tse_top/synth/tse_top.v: $(STAMPS)/tse_top/synth
-	$(call synthesize,tse_top,$(TOP_SOURCES),constraints/tse_top.sdc,tse_tile,$(TOP_MACRO_LIBS))
+	$(call synthesize,tse_top,$(TOP_SOURCES),constraints/tse_top.sdc,tse_tile,$(TOP_MACRO_LIBS),$(TOP_KEPT))
 
 $(STAMPS)/tse_top/1_synth: build/tse_top/synth/tse_top.v constraints/tse_top.sdc $(TILE_VIEWS) FORCE
 	$(call stamp,$(LAYOUT_SETTINGS))

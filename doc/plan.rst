@@ -131,7 +131,7 @@ The top's path exceptions are listed below with the endpoints that each one cove
      - 2,576
      - test_mode bypasses the reset synchronizer and opens the clamps on the raw pwr_tx_good, so both reach every clk_tx register and the tiles' scan outputs directly. The tester holds them steady around every capture edge.
 
-Two exceptions of release 1.0 are wider than their reasons, and the ECO top of release 1.1 narrows them. The bound from pwr_tx_good and tx_resetn in func and tiles_off ends at the three synchronizer stages, so tx_resetn's paths through the bypass's redundant term are no longer timed in those modes. They are false while test_mode is 0, and shift mode bounds them. The crossings in shift start at the registers of each clock and at hresetn rather than at the clock, so scan_en is timed on both of its budgets into the scan enables of both clocks. Neither change moves the worst slack of any mode.
+Two exceptions of release 1.0 are wider than their reasons, and the constraints of release 1.1 and later narrow them. The bound from pwr_tx_good and tx_resetn in func and tiles_off ends at the three synchronizer stages, so tx_resetn's paths through the bypass's redundant term are no longer timed in those modes. They are false while test_mode is 0, and shift mode bounds them. The crossings in shift start at the registers of each clock and at hresetn rather than at the clock, so scan_en is timed on both of its budgets into the scan enables of both clocks. Neither change moves the worst slack of any mode.
 
 The sign-off's exception count of 21 is these 15 constraint lines and its 6 lines of case analysis. Its excepted endpoints (23,698 in release 1.0) are the sum of each exception's endpoints in each mode, so an endpoint counts once for every exception and mode that covers it. Path exceptions cover 2,691 of the 10,916 timed endpoints in func, 899 of 9,161 in tiles_off and 6,991 of 15,182 in shift. In release 1.1 they cover 548 in func and in tiles_off and 2,722 in shift.
 
@@ -259,7 +259,7 @@ Each level's power intent is written in UPF, in constraints/tse_top.upf and cons
 
 ON is 0.63 V minimum, 0.70 V nominal and 0.77 V maximum, the voltages of the SS, TT and FF libraries, on both rails.
 
-Isolation strategy ISO_TILEc covers every output of u_tilec (224 sample bits and 4 scan outputs, 1,824 in all) with clamp value 0, location parent and supply set SS_AO. Its isolation signal is the clamp enable of the power controller at its low, closed level. The final netlist of release 1.0 keeps only the complement of isolation_enable, under the synthesized name _07004_, so the top's file must be brought up to date after every synthesis of the top, and the UPF check fails on that name because the RTL has no such net. Release 1.1 names the RTL's net tile_clamp_open instead, which is high while the clamps are open and which the ECO gives to the same net of the routed top. use_interface_cell names AND2x2, AND2x4 and AND2x6 in LVT and SLVT, the clamp cells and the sizes that timing repair may give them. No UPF statement for isolation cells already in the design (set_isolation -instance) is taken by the layout tool, so the mapping onto tse_iso_clamp rests on the UPF check below. Synthesis merged the DAC register's clear into the enable of the sample clamps, which therefore take the open level through an AND gate, while the scan output clamps take it through buffers.
+Isolation strategy ISO_TILEc covers every output of u_tilec (224 sample bits and 4 scan outputs, 1,824 in all) with clamp value 0, location parent and supply set SS_AO. Its isolation signal is the clamp enable of the power controller at its low, closed level. The UPF names the RTL's net tile_clamp_open, which is high while the clamps are open. Synthesis keeps no name for it, so the top's last layout stage, after the tree and every repair, finds the net as the enable of the clamp that drives scan_out[0], behind any buffers, and gives it that name (flow/tse_top/clamp_net.tcl). The power controller keeps its borders in synthesis, so that the enable leaves it on one net, which every clamp takes directly or through the gate that merges the DAC register's clear. The UPF check fails on any name that the RTL lacks and on any clamp that the named net does not hold at 0. Release 1.0 named the synthesized _07004_, and release 1.1's ECO renamed the routed net. use_interface_cell names AND2x2, AND2x4 and AND2x6 in LVT and SLVT, the clamp cells and the sizes that timing repair may give them. No UPF statement for isolation cells already in the design (set_isolation -instance) is taken by the layout tool, so the mapping onto tse_iso_clamp rests on the UPF check below. Synthesis merged the DAC register's clear into the enable of the sample clamps, which therefore take the open level through an AND gate, while the scan output clamps take it through buffers.
 
 Readers
 ~~~~~~~
@@ -317,6 +317,29 @@ The first synthesis gave far fewer cells than the estimate. At FIR_SPAN 7, the l
 
 The 68% is held on the placed tile, whose cells and taps fill 66.7% of the 6,042 um2 core (3,999.4 and 30.3 um2), and the floorplan check allows 4 points either way. The clock tree and the repair after placement add 1,569 cells and 164.3 um2, so the final tile fills 69.4% of its core with the taps (4,163.7 um2 of cells, fill aside), which the sign-off reports but does not hold to 68%. The channels between tiles are 9.936 um.
 
+Release 2.0 removes 1,328 flops from the tile (Term stage), and the same derivation gives smaller outlines. The tile's placed cells with scan flops come to 3,432.2 um2, and with the 4% allowance at 68% the flow builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width (um)
+     - height (um)
+     - die_area_um2
+     - aspect
+   * - tse_tile
+     - 74.304
+     - 77.76
+     - 5,777.9
+     - 0.96
+   * - tse_top
+     - 668.304
+     - 133.92
+     - 89,499.3
+     - 4.99
+
+The placed tile fills 65.3% of its 5,454 um2 core, inside the 4 points, and 67.1% in the final layout. The top keeps the band, strip and channels, so the north strip is 46.44 um. Every pin keeps its side, layer and order, and each moves with its lane or tile. The bumps keep their rows and their columns from x 29 um at 50 um pitch, and the drop is signed off with them on the narrower top.
+
 - Tiles stand in one row along the south edge. The 16 lanes are columns in lane order, west to east, each above its 14 output pins. Inputs are on the north edge, outputs on the south edge, and the clock pin at the south edge centre, all on M5.
 - The south band holds the tile clock gates, the clamps, the DAC output registers and the clk_tx spine. DAC pins sit directly under their lanes, 224 pins in 79 um at a pitch of about 0.35 um (seven M5 tracks).
 - The north strip holds the ports and the landing of the clk_tx trunk at its centre, the hclk logic, the packet logic, and each chain's broadcast register above its tile. The SRAMs (16.72 x 42 um, all pins on M4 along one 42 um edge) stand as two mirrored pairs, one on each side of the centre (MY, a column of STS buffer logic, R0), so that every pin edge faces STS buffer logic and the centre stays free for the trunk and the port registers. The strip's 48 um is the SRAM's 42 um plus room for a routing channel.
@@ -344,12 +367,10 @@ Test
 
 Every functional flop is a scan flop (SDFH, which inverts), the power controller's too. Chains of at most about 2,000 flops stay within one clock domain and one supply. Each tile has four chains on its own scan ports, brought to the top's scan ports through the clamps. No chain ends on a synchronizer's first stage. The reset synchronizers and the SRAMs are outside the chains, and test_mode bypasses the reset synchronizers.
 
-Chain enables (release 1.1)
----------------------------
+Chain enables
+-------------
 
-Release 1.1 adds CHAINS (interface specification, Chain enables) to the routed, signed-off tse_top of release 1.0 as a functional ECO. The tile and its views are those of release 1.0. The RTL, constraints and flow scripts of release 1.0 stay as they are, so make still rebuilds its databases and its sign-off still runs on them. The changes are patches in eco/ (reference model, RTL, testbench, constraints of the ECO top, UPF, in that order) that the build applies to a copy of the project, and the layout change is a script on release 1.0's final database (eco/chains.tcl).
-
-The RTL change is written so that each new function sits beside the old one, and the ECO adds exactly that logic:
+CHAINS (interface specification, Chain enables) came in release 1.1 as a functional ECO on the routed top of release 1.0, with the RTL, model, testbench, constraints and UPF as patches on a copy of the project (release 1.1's commit and the run record ECO of release 1.1 hold that build). From release 2.0 the change is part of the RTL, and both levels are built from it. Each new function sits beside the old one:
 
 .. list-table::
    :header-rows: 1
@@ -357,56 +378,22 @@ The RTL change is written so that each new function sits beside the old one, and
    * - unit
      - change
    * - tse_ahb_regs
-     - CHAINS is decoded beside the register map (ahb_haddr 0x0034 with a word size). Such a transfer, unless it is a write while busy_now, goes to PHASE_ACCESS where release 1.0 gave PHASE_ERROR_FIRST. A new address-phase flop chains_selected marks it, the register chains (reset to ones) takes its write, and its value is ORed into ahb_hrdata[7:0] for its read.
+     - CHAINS is decoded beside the register map (ahb_haddr 0x0034 with a word size). Such a transfer, unless it is a write while busy_now, goes to PHASE_ACCESS where release 1.0 gave PHASE_ERROR_FIRST. A new address-phase flop chains_selected marks it, the register chains (reset to ones) takes its write, and its value is ORed into ahb_hrdata[7:0] for its read. A START's queue word carries chains in its data field.
    * - tse_cfg_cdc
-     - packet_chains takes chains on clk_tx when the START command leaves the queue (start_pop, while the crossing is out of reset), one cycle before packet_open rises.
+     - packet_chains takes the enables that the START command carries in its queue word, on clk_tx when the START leaves the queue (start_pop), one cycle before packet_open rises (release 2.0, Chain enables in the start command).
    * - tse_steer
      - The broadcast pulse and polarity registers of a chain whose packet_chains bit is 0 are held at zero.
    * - tse_power_ctrl
      - In ON, a tile clock enable is the chain's write request, or the open packet and the chain's packet_chains bit.
    * - tse_top
-     - Each DAC row's clock gate also needs the chain's packet_chains bit or a closed packet. The clamp enable is the top-level net tile_clamp_open, high while the clamps are open.
-
-The ECO stage finds every point that it connects to by query: registers by their instance names, which synthesis and layout keep, pins by their cell's pin names and ports by name. It uses no name that synthesis made up. In the final database each endpoint changes as follows (a register's value is the complement of its QN, since every flop is a scan flop):
-
-.. list-table::
-   :header-rows: 1
-
-   * - endpoint
-     - new function
-   * - u_ahb_regs.phase D
-     - PHASE_ACCESS when chains_taken, else the old function. chains_taken is the address phase of CHAINS with hresetn high, unless ahb_hwrite and busy_now. busy_now is busy or a START pushed in this cycle, and the push is rebuilt as a change of the command queue's write count bit 0 (its D pin against its output) while the queue's write side is out of reset, with selected at REG_START.
-   * - u_ahb_regs.chains_selected, u_ahb_regs.chains[7:0]
-     - new flops on hclk
-   * - ahb_hrdata[7:0]
-     - the old driver ORed with read_access, chains_selected and the chains bit
-   * - u_cfg_cdc.packet_chains[7:0]
-     - new flops on clk_tx, loaded when the D pin of u_cfg_cdc.start_pending is high (start_pop while the crossing is out of reset)
-   * - u_steer.bcast_pulse[c] D, u_steer.bcast_negative[c] D
-     - the old function AND the packet_chains bit
-   * - u_power_ctrl.tile_clock_enable[c] D
-     - the old function AND (request or packet_chains bit or NOT (packet_open AND the D pin of u_power_ctrl.tiles_ready)). In ON the D pin of tiles_ready is high and this gives request OR (packet_open AND packet_chains bit). In RESET and RELEASE it is low and the enable stays high. Elsewhere the old function is already low.
-   * - g_chain[c].u_dac_gate ENA
-     - the old enable AND (packet_chains bit OR NOT packet_open), inserted ahead of the buffers that serve this gate alone
-   * - the clamp enable
-     - renamed tile_clamp_open. It is found as the root, behind its buffers, of the clamp enable of scan_out[0].
-
-New flops take the clock and scan enable of a named flop of their own clock and follow it in its scan chain: the nine hclk flops u_ahb_regs.write on the ungated hclk tree, the eight clk_tx flops u_cfg_cdc.start_pending on the ungated clock_direct tree. Neither ends a chain, and the stage stops if either drove no scan input directly. The clk_tx chain on scan_out[32] and the hclk chain on scan_out[34] therefore grow by eight and nine flops.
-
-Fill cells cover every free site of the start database, so the stage removes them first and inserts them again at the end. Each new cell starts at a cell of the start database that it connects to (the flop that it feeds, or its anchor) and is legalized with every other cell locked. Timing repair then runs with every cell and net of the start database set dont_touch, so it can only size the new cells and buffer the nets that they touch, and the stage stops if a cell of the start database changed its size or place. Global routing is incremental, the wires of every net on a new or repair cell are removed and routed again, and each repair is written to the stage's log.
-
-The DAC row gates' enables are the tightest of the new endpoints. In release 1.0 they had 56.2 to 195.8 ps of setup slack at SS (the worst internal clk_tx path of the top), because the shared enable comes from the north strip through five or six buffers, and the gates are clocked early from the spine. The ECO adds one SLVT AND gate to each, placed ahead of the buffers that serve that gate alone, so that the old path gains one gate and no wire, and the chain's term reaches it on a net of its own from the north strip. In the clean run of release 1.1 the worst of these enables had 37.9 ps of setup slack at SS, and the DAC port path, at 15.5 ps, stayed the top's worst.
-
-The crossing of chains into packet_chains is held data like the other locked registers: CHAINS cannot change from the accepted START until BUSY falls, and start_pop follows the START's entry through the command queue's synchronized write pointer, at least two clk_tx cycles after CHAINS last changed. The exception is hresetn asserted within about 0.6 ns after a START is pushed: CHAINS then returns to ones while the START can still leave the queue before the clk_tx side sees hclk_down, so packet_chains may sample it as it changes. The crossing reset cancels that START one cycle later and the DAC rows are cleared, so the only effect is a possibly metastable enable on the chains' clock gates for a cycle, in a packet that sends nothing. This case is argued here and not simulated.
+     - Each DAC row's clock gate also needs the chain's packet_chains bit or a closed packet. The clamp enable is the top-level net tile_clamp_open, high while the clamps are open, which the top's last layout stage gives that name in the netlist, because the UPF names it.
 
 A disabled chain's DAC row needs no clear of its own, because its register only ever takes the zero of a reset, an abort or the end of a drained packet while the chain is out. All new cells are in the always-on domain, and no tile output gains a path that bypasses the clamps.
-
-The ECO top has its own sign-off configuration (signoff/tse_top_eco.toml) with the same limits. Its [frozen] table starts from release 1.0's final DEF and keeps ports, pins, pin order, outline, placement and the clock tree, with the new flops listed as the clock tree's only new sinks. Its equivalence reference is the patched RTL, synthesized in the copy with the settings of release 1.0.
 
 Power (release 2.0)
 -------------------
 
-Release 2.0 implements both levels again from RTL, with CHAINS in the RTL, and takes the full-load power down at its causes. In release 1.1's workload the tiles take 90% of the 101.8 mW of standard-cell power, leakage is under 1%, and inside the tile the flops that are loaded in every cycle of a packet take most of it, with the clock buffers that drive them (run record Power before release 2.0).
+Release 2.0 implements both levels again from RTL, with CHAINS in the RTL, and takes the full-load power down at its causes. In release 1.1's workload the tiles take 89% of the 101.8 mW of standard-cell power, leakage is under 1%, and inside the tile the flops that are loaded in every cycle of a packet take most of it, with the clock buffers that drive them (run record Power before release 2.0).
 
 Term stage
 ~~~~~~~~~~

@@ -98,7 +98,7 @@ Runs
      - R4
      -
    * - test=chains
-     - Release 1.1 only (see Chain enables). CHAINS reset value and field, writes refused directly behind START and while BUSY, each chain out alone, chains 0, 2, 5 and 7 out, every chain out with both streams used, chain 2 reloaded while out. Chain 0 out in a packet cut by hresetn and in a packet in which the rail is lost and restored, then back in. CHAINS after hresetn (0xFF) and tx_resetn (kept).
+     - From release 1.1 (see Chain enables). CHAINS reset value and field, writes refused directly behind START and while BUSY, each chain out alone, chains 0, 2, 5 and 7 out, every chain out with both streams used, chain 2 reloaded while out. Chain 0 out in a packet cut by hresetn and in a packet in which the rail is lost and restored, then back in. CHAINS after hresetn (0xFF) and tx_resetn (kept).
      - E1, E6
      - random upper bits in every CHAINS write
 
@@ -107,7 +107,7 @@ A run takes 1 to 5 s in Verilator, except test=sts, whose keystream of 258 words
 Chain enables
 -------------
 
-Release 1.1 runs this testbench with the ECO's testbench patch (eco/03_bench.patch) applied in the patched copy, as the plan describes in its section Chain enables (release 1.1). The reference model gives zero in every cycle for a chain left out of the packet, and the bench keeps the enables written before each START with the packet. The scoreboard therefore compares such a chain with zero over the whole packet, even where its coefficients are unknown after a lost rail. Every check after hresetn reads CHAINS as 0xFF, and every check after tx_resetn reads it unchanged.
+The bench of release 1.1 is that of release 1.0 with the chain enables added, and from release 2.0 it is the bench of main and is locked. The reference model gives zero in every cycle for a chain left out of the packet, and the bench keeps the enables written before each START with the packet. The scoreboard therefore compares such a chain with zero over the whole packet, even where its coefficients are unknown after a lost rail. Every check after hresetn reads CHAINS as 0xFF, and every check after tx_resetn reads it unchanged.
 
 The probe takes the enables of each packet as packet_open rises. Through a packet that leaves a chain out, the chain's tile clock gate must stay closed except around its writes, and its DAC row gate (the enable of u_dac_gate) must be closed in every cycle. The tile gates are judged in ON only, as before, so RESET and RELEASE, which run every tile clock, are exempt. The DAC row gates are judged in every cycle of the packet.
 
@@ -118,7 +118,7 @@ Two cases of test=chains clock the tile of a chain that is out while chips pass 
 
 In the next packet of each case, chain 0 must match the model in every cycle, zero before its first chip included, with a latency of 96 samples plus its offset.
 
-Three bad cases in tests/cases are sed edits of the patched RTL. Each was applied to a copy of the patched RTL, and test=chains was run on the bench built from it with the probe:
+Three bad cases in tests/cases are sed edits of the RTL, which ``make bench-bad`` applies to a copy of the RTL, builds with the probe and runs test=chains on, requiring each to fail with its message:
 
 .. list-table::
    :header-rows: 1
@@ -127,17 +127,24 @@ Three bad cases in tests/cases are sed edits of the patched RTL. Each was applie
    * - bad case
      - change
      - result
-   * - eco_chains_ignored
+   * - chains_ignored
      - packet_chains takes ones at every START
      - fails on the probe (``dac row 0 clock gate: open in cycle 20699 in a packet that leaves the chain out``, then tile 0) and on the samples (``chains, chain 0 out: dac0 has 1411 mismatching cycles with the chain left out of the packet``), and stops at 25 errors
-   * - eco_dac_row_ignores_chain
+   * - chains_dac_row_ignored
      - the DAC row gates follow dac_clock_enable alone, as in release 1.0
      - fails on the probe only, with ``dac row 0 clock gate: open in cycle 20699 in a packet that leaves the chain out`` and the same for each chain left out (24 errors). The ports do not change, because the tile of a chain that is out holds only zero chips, and the bench without the probe passes.
-   * - eco_steer_not_gated
+   * - chains_steer_not_gated
      - the broadcast registers of a chain that is out follow the chips
      - fails on chain 0 in the packet after each case above, with ``chains, chain 0 back in after the abort: dac0 has 13 mismatching cycles`` and ``chains, chain 0 back in after the restored rail: dac0 has 18 mismatching cycles``, nonzero from TS_FIRST+3. Seeds 1 to 4 fail in both places.
 
-The sign-off configuration of the ECO top (designs/tse_top_eco.json) has twelve runs, like that of release 1.0. It drops test=resets,seed=2 and adds test=chains, while ``make bench`` in the patched copy still runs all thirteen. They measured 39.4 s together there, and 36.7 s without test=resets,seed=2, against the 40 s that the sign-off budgets, on a machine shared with other jobs. test=chains took 1.8 s of that, and it also passes in the four-state simulator.
+The sign-off's configuration of the top (designs/tse_top.json) has twelve runs, the most that it takes. From release 1.1 it drops test=resets,seed=2 and adds test=chains, while ``make bench`` still runs all thirteen.
+
+Reset across a START's crossing
+-------------------------------
+
+``make check-start-reset`` builds tests/start_reset_tb.sv with the RTL in Verilator. It powers the tiles, writes every chain's offset and coefficients, and then repeats one sequence: CHAINS written to 0x0F, START, and hresetn asserted at an offset from the end of the START's data phase. The offsets step by a quarter of a clk_tx period from that point to four cycles past the START's start_pop, for four phases of the START against clk_tx, 122 in all, so every cycle of the START's crossing gets a reset at several phases of each clock. At every clk_tx edge after a start_pop, packet_chains must equal the CHAINS value written before that START, the DAC ports of the chains left out must stay zero, and every lane must be zero from eight cycles after hresetn. After each reset CHAINS must read 0xFF, and a new START with CHAINS at 0xF0 must end with DONE and samples on exactly chains 4 to 7. A time-out, a missing start_pop or a refused START fails the run. It takes about 10 s of simulation.
+
+``make check-start-reset-bad`` runs it on release 1.1's register block and configuration crossing (tests/cases/start_reset_live_chains), in which packet_chains reads the live CHAINS at start_pop. That fails at 23 offsets, 7 of them with 0xFF taken in place of 0x0F where hresetn came 2.0 to 3.5 cycles after the START. Both run in CI and in ``make signoff``. The simulation is two-state and runs one ratio of the clocks, so a metastable sample is not modelled, and the 0xFF window is reached in one of the four phases.
 
 Readings of the specification
 -----------------------------
@@ -163,7 +170,8 @@ Not covered
 - Keystream words 258 to 1023 are stored but never sent, so rows 2 to 255 of the second keystream SRAM and all of the third and fourth are read by no run. Word 512 is first used by STS pulse 32,768, about 525 us into the STS at 8 chips a pulse, and would add about 26 s to the runs.
 - The tile clock enable (R2) is internal. Assertions in the design cover it around every tile write, and the probe also covers its closing. A tile clock held open for longer changes no port, because the tile's chip window is empty between packets and every sample it computes is zero. The sign-off draws its mutants in RTL without assertions and runs the bench without the probe, so its mutant check cannot see such a clock (see Mutants).
 - Timing, power and the physical findings (R3, R7, R10, R11) are covered by sign-off and the project's own scripts.
-- hresetn asserted within about 0.6 ns after a START push (case E2 of the design review, section Release 1.1) is not simulated, because the bench changes hresetn only at a falling edge of hclk, 1.25 ns after the edge of the push.
+- hresetn asserted within about 0.6 ns after a START push (case E2 of the design review, section Release 1.1) is outside the bench, which changes hresetn only at a falling edge of hclk. ``make check-start-reset`` covers it (see above).
+- No bench run writes a changed coefficient to an enabled chain while chips are in its window, which only an abort's drain allows (case P4 of the design review). An assertion in tse_top holds that such a write comes only with the DAC rows cleared.
 
 Mutants
 -------

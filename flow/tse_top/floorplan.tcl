@@ -1,3 +1,2 @@
 source flow/tse_top/macros.tcl
 source flow/tse_top/pins.tcl
-source flow/tse_top/clamp_net.tcl

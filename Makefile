@@ -15,7 +15,7 @@ TOP_FLOORPLAN_INPUTS := flow/tse_top/config.mk flow/floorplan.mk flow/tse_top/ou
 	flow/tse_top/floorplan.tcl flow/tse_top/macros.tcl flow/tse_top/pins.tcl flow/tse_top/pdn.tcl \
 	flow/scan_replace.tcl
 TILE_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_tile/global_place.tcl
-TOP_PLACE_INPUTS := flow/scan_stitch.tcl
+TOP_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_top/global_place.tcl
 TILE_CTS_INPUTS := flow/after_tree.tcl constraints/tse_tile.sdc
 TOP_CTS_INPUTS := flow/after_tree.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
 	flow/tse_top/clock_report.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
@@ -269,7 +269,7 @@ exception-report-bad:
 	grep "^FAIL .*set_false_path covers [0-9]* paths between registers of one clock" $(EXCEPTIONS)/bad/func.log
 	grep "^FAIL constraints of func: get_pins u_no_such_unit/D matches nothing" $(EXCEPTIONS)/bad/func.log
 
-ci-flow: check-flow check-floorplan check-floorplan-bad check-flow-bad early clock-report
+ci-flow: check-flow check-floorplan check-floorplan-bad check-flow-bad early clock-report views-top check-pins check-pins-bad
 
 # pictures of the final layouts, drawn by OpenROAD from their DEF
 picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(2) PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \

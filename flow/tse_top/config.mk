@@ -48,7 +48,7 @@ export SCAN_NO_END = *_sync.first*
 # The clk_tx chains begin and end in the DAC row, so that the registers on
 # their scan ports are clocked with the DAC registers on the other clk_tx ports.
 export SCAN_ENDS = clk_tx g_chain*.u_clamp.dac_data*
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/tse_top/global_place.tcl
 
 # clock tree
 # The spine, the DAC rows and the trunk are built by hand before the tree

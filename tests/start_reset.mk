@@ -4,12 +4,12 @@ START_RESET_SOURCES := tb/models/icg_cell.sv tb/models/fakeram_256x64.sv model/t
 	tb/tse_ahb_master.sv tb/tse_pmic.sv tests/start_reset_tb.sv
 START_RESET_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module start_reset_tb
 
-# The bad input is release 1.1's register block and configuration crossing, in which packet_chains reads the live
-# CHAINS register at start_pop. The top is rtl's, with the crossing's chains input connected again.
+# The bad input is the RTL with release 1.1's configuration crossing, in which packet_chains reads the live
+# CHAINS register at start_pop: sed edits of tse_cfg_cdc.sv and of the top, which connects CHAINS to it again.
 START_RESET_CASE := tests/cases/start_reset_live_chains
 START_RESET_BAD_DIR := $(START_RESET_DIR)/bad
-START_RESET_BAD_RTL := $(filter-out rtl/tse_cfg_cdc.sv rtl/tse_ahb_regs.sv rtl/tse_top.sv,$(START_RESET_RTL)) \
-	$(START_RESET_CASE)/tse_cfg_cdc.sv $(START_RESET_CASE)/tse_ahb_regs.sv $(START_RESET_BAD_DIR)/tse_top.sv
+START_RESET_BAD_RTL := $(filter-out rtl/tse_cfg_cdc.sv rtl/tse_top.sv,$(START_RESET_RTL)) \
+	$(START_RESET_BAD_DIR)/tse_cfg_cdc.sv $(START_RESET_BAD_DIR)/tse_top.sv
 
 # the testbench on the RTL files given, into a folder: $(call start_reset_compile,RTL,FOLDER)
 define start_reset_compile
@@ -32,6 +32,12 @@ $(START_RESET_BAD_DIR)/tse_top.sv: rtl/tse_top.sv $(START_RESET_CASE)/tse_top.se
 	mkdir -p $(dir $@)
 	sed -f $(START_RESET_CASE)/tse_top.sed rtl/tse_top.sv > $@
 	grep -q '\.chains(chains),' $@
+
+$(START_RESET_BAD_DIR)/tse_cfg_cdc.sv: rtl/tse_cfg_cdc.sv $(START_RESET_CASE)/tse_cfg_cdc.sed
+	mkdir -p $(dir $@)
+	sed -f $(START_RESET_CASE)/tse_cfg_cdc.sed rtl/tse_cfg_cdc.sv > $@
+	grep -q 'packet_chains <= chains;' $@
+	grep -q 'input  logic \[NUM_CHAINS-1:0\] chains,' $@
 
 $(START_RESET_BAD_DIR)/obj/Vstart_reset_tb: $(START_RESET_BAD_RTL) $(START_RESET_SOURCES)
 	$(call start_reset_compile,$(START_RESET_BAD_RTL),$(START_RESET_BAD_DIR))

@@ -126,7 +126,7 @@ The chain enables of release 1.1 and their ECO were reviewed in the same way, fr
      - hresetn asserted within about 0.6 ns after a START push returns CHAINS to ones while the START can still leave the queue, so packet_chains may sample a changing value.
      - medium
      - Release 1.1 argued that the crossing reset cancels that START. Release 2.0 removes the cause: the START's queue word carries CHAINS, and packet_chains takes the word's field at start_pop, also in the first cycle of a crossing reset, in which packet_open still rises for a cycle.
-     - make check-start-reset (hresetn at quarter clk_tx periods across each START's crossing, four phases, 122 offsets, the enables taken checked at every start_pop), with release 1.1's crossing as its bad input (0xFF taken at 7 offsets)
+     - make check-start-reset (hresetn at quarter clk_tx periods across each START's crossing, four phases, 122 offsets, the enables taken checked at every start_pop), with release 1.1's crossing as its bad input (0xFF taken at 11 offsets)
    * - E3
      - "A flop of its own clock nearby" allowed a gated branch (clock_packet, a DAC row, clock_sts), where CHAINS writes or the capture at start_pop would be lost, and stitching behind a chain's last flop would move its end off the DAC row.
      - medium

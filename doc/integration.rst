@@ -1,9 +1,44 @@
 Augershell-TSE integration notes
 ================================
 
-tse_top is delivered as one hard block of 695.952 x 139.32 um. The eight FIR tiles (tse_tile, u_tile0 to u_tile7) and the four keystream SRAMs (u_sts_ram0 to u_sts_ram3) are placed inside it and are not seen by the chip. The block takes three supplies: VDD_AO for the always-on logic and the SRAMs, VDD_TX for the tiles, which the PMIC switches off between ranging sessions, and a VSS common to both. Every signal pin is on M5 on the north or the south edge, and the supply pins are M9 straps over the whole block. The ports, registers, power sequence and resets are specified in the interface specification, and the floorplan, clocks and power grid are derived in the plan.
+tse_top is delivered as one hard block of 668.304 x 133.92 um. The eight FIR tiles (tse_tile, u_tile0 to u_tile7) and the four keystream SRAMs (u_sts_ram0 to u_sts_ram3) are placed inside it and are not seen by the chip. The block takes three supplies: VDD_AO for the always-on logic and the SRAMs, VDD_TX for the tiles, which the PMIC switches off between ranging sessions, and a VSS common to both. Every signal pin is on M5 on the north or the south edge, and the supply pins are M9 straps over the whole block. The ports, registers, power sequence and resets are specified in the interface specification, and the floorplan, clocks and power grid are derived in the plan.
 
-The figures below come from the clean run of release 1.0 (``make signoff`` on a fresh clone of commit 9ac8c7e, recorded in the run record Clean run of release 1.0), which gave SIGNOFF PASS at both levels and passed every project check. Each table names the check that gave its figures.
+The figures below come from the clean run of release 2.0 (``make signoff`` on a fresh clone of commit f95496b, recorded in the run record Clean run of release 2.0), which gave SIGNOFF PASS at both levels and passed every project check. The outline, the placements and every pin position are those of the final layouts of both levels. Each table names the check that gave its figures.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 implements both levels again. The tile lost its 1,328 term registers, so its outline was derived again, and the top's outline follows from the smaller tile. CHAINS (0x0034) is part of the RTL, so one build and one hand-off serve each level. The chip must take up these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - block outline (um)
+     - 695.952 x 139.32
+     - 668.304 x 133.92
+   * - tile outline and pitch (um)
+     - 77.76 x 82.08, pitch 87.696
+     - 74.304 x 77.76, pitch 84.24
+   * - signal pin positions
+     - as in flow/pins/tse_top.tsv
+     - moved with the tiles and lanes (Pins), north pins at y 133.728
+   * - M9 supply straps (VDD_TX, VDD_AO, VSS)
+     - 35, 35 and 34, up to y 137.169
+     - 34, 33 and 33, up to y 131.769, at the same x
+   * - scan chain lengths
+     - 1,588 to 1,589 in the tiles, 1,341, 1,349, 787 and 779 in the top
+     - 1,256 to 1,257 in the tiles, 1,345, 1,345, 783 and 783 in the top
+   * - power and static drop
+     - given in Supplies and bumps
+     - run record Clean run of release 2.0
+   * - hand-off
+     - ``make handoff`` and ``make handoff-eco``, with the ECO top in build/handoff/tse_top_eco
+     - ``make handoff`` alone, build/handoff/tse_tile and build/handoff/tse_top
+
+Port names, directions, sides, layers and the order along each side are those of release 1.1. So are the supplies, the bump rows and columns, the register map, the UPF's names (the clamp enable is tile_clamp_open), the timing modes and the port budgets and exceptions of every mode.
 
 Outline and layers
 ------------------
@@ -17,19 +52,19 @@ The origin is the block's south-west corner. Each tile's lower-left corner is gi
      - position and size (um)
      - note
    * - tse_top
-     - 695.952 x 139.32 (96,960 um2), core inset 2.16
-     - aspect 5.0 to 1
+     - 668.304 x 133.92 (89,499 um2), core inset 2.16
+     - aspect 4.99 to 1
    * - tse_tile
-     - 77.76 x 82.08, at (2.16 + 87.696 c, 7.56), R0
+     - 74.304 x 77.76, at (2.16 + 84.24 c, 7.56), R0
      - channels of 9.936 between tiles
    * - south band
      - y 2.16 to 7.56, the whole width
      - tile clock gates, clamps, DAC registers, clk_tx spine
    * - north strip
-     - y 89.64 to 137.16, the whole width
+     - y 85.32 to 131.76, the whole width
      - port logic, packet logic, SRAMs
    * - u_sts_ram0 to u_sts_ram3
-     - 16.72 x 42 each, at (189.648, 95.136) MY, (226.8, 95.136) R0, (452.736, 95.136) MY, (489.888, 95.136) R0
+     - 16.72 x 42 each, at (181.008, 89.76) MY, (218.16, 89.76) R0, (433.728, 89.76) MY, (470.88, 89.76) R0
      - fakeram_256x64
    * - routing
      - signals M2 to M7, supply straps M8 and M9
@@ -40,7 +75,7 @@ The LEF abstract obstructs M1 to M9 over the whole outline, so no chip-level wir
 Pins
 ----
 
-Every signal pin is a 0.024 x 0.384 um M5 shape on the die edge, with its centre at y 0.192 on the south edge and at y 139.128 on the north edge. The east and west edges carry no pins. The x values below are pin centres from the final DEF of the top.
+Every signal pin is a 0.024 x 0.384 um M5 shape on the die edge, with its centre at y 0.192 on the south edge and at y 133.728 on the north edge. The east and west edges carry no pins. The x values below are pin centres from the final DEF of the top, which agrees with its LEF abstract.
 
 South edge
 ~~~~~~~~~~
@@ -52,34 +87,34 @@ South edge
      - x (um)
      - order
    * - dac0_data[223:0]
-     - 3.708 to 78.348
+     - 3.612 to 74.988
      - bit 0 at the west end
    * - dac1_data[223:0]
-     - 91.404 to 166.044
+     - 87.852 to 159.228
      - bit 0 at the west end
    * - dac2_data[223:0]
-     - 179.100 to 253.740
+     - 172.092 to 243.468
      - bit 0 at the west end
    * - dac3_data[223:0]
-     - 266.796 to 341.436
+     - 256.332 to 327.708
      - bit 0 at the west end
    * - clk_tx
-     - 347.964
+     - 334.140
      - die centre
    * - dac4_data[223:0]
-     - 354.492 to 429.132
+     - 340.572 to 411.948
      - bit 0 at the west end
    * - dac5_data[223:0]
-     - 442.188 to 516.828
+     - 424.812 to 496.188
      - bit 0 at the west end
    * - dac6_data[223:0]
-     - 529.884 to 604.524
+     - 509.052 to 580.428
      - bit 0 at the west end
    * - dac7_data[223:0]
-     - 617.580 to 692.220
+     - 593.292 to 664.668
      - bit 0 at the west end
 
-Each DAC port lies under its own tile, and each lane's 14 pins lie under the lane that drives them. Within a lane the pins are 0.288 um apart, and the lanes repeat every 4.725 um, so lane l of chain c starts at about x 3.708 + 87.696 c + 4.725 l.
+Each DAC port lies under its own tile, and each lane's 14 pins lie under the lane that drives them. Within a lane the pins are 0.288 um apart, and the lanes repeat every 4.509 um (the tile's core width over 16), so lane l of chain c starts at about x 3.612 + 84.24 c + 4.509 l. The formula is within 0.04 um of every lane's first pin, which stands on the nearest M5 track.
 
 North edge
 ~~~~~~~~~~
@@ -93,59 +128,59 @@ The north pins stand at a pitch of 0.192 um. Listed from west to east:
      - x (um)
      - order
    * - scan_in[4c+k] and scan_out[4c+k], k = 0 to 3, for tile c
-     - 40.284 + 87.696 c to 41.628 + 87.696 c
+     - 38.556 + 84.24 c to 39.900 + 84.24 c
      - over the middle of tile c, pairs in then out, k rising eastward
    * - ahb_hresp, ahb_hreadyout
-     - 323.532, 323.724
+     - 309.708, 309.900
      -
    * - ahb_hrdata[31:0]
-     - 323.916 to 329.868
+     - 310.092 to 316.044
      - bit 0 at the east end
    * - ahb_hready
-     - 330.060
+     - 316.236
      -
    * - ahb_hwdata[31:0]
-     - 330.252 to 336.204
+     - 316.428 to 322.380
      - bit 0 at the east end
    * - ahb_hprot[3:0], ahb_hburst[2:0], ahb_hsize[2:0]
-     - 336.396 to 338.124
+     - 322.572 to 324.300
      - bit 0 of each at its east end
    * - ahb_hwrite, ahb_htrans[1:0]
-     - 338.316 to 338.700
+     - 324.492 to 324.876
      - bit 0 at the east end
    * - ahb_haddr[15:0]
-     - 338.892 to 341.772
+     - 325.068 to 327.948
      - bit 0 at the east end
    * - ahb_hsel
-     - 341.964
+     - 328.140
      -
    * - hclk, hresetn, tx_resetn, pwr_tx_req, pwr_tx_good, irq, test_mode, scan_en
-     - 347.388 to 348.732
+     - 333.564 to 334.908
      - in this order, west to east
    * - scan_in[32], scan_out[32] to scan_in[35], scan_out[35]
-     - 349.164 to 350.508
+     - 335.340 to 336.684
      - pairs in then out
    * - mac_tdata[31:0]
-     - 353.964 to 359.916
+     - 340.140 to 346.092
      - bit 0 at the west end
    * - mac_tvalid, mac_tlast, mac_tready
-     - 360.108 to 360.492
+     - 346.284 to 346.668
      -
    * - sts_tdata[63:0]
-     - 360.684 to 372.780
+     - 346.860 to 358.956
      - bit 0 at the west end
    * - sts_tvalid, sts_tlast, sts_tready
-     - 372.972 to 373.356
+     - 359.148 to 359.532
      -
 
-The tile's own pins matter only for its hand-off views. They are on M5 as well: samples[223:0] and scan_out[3:0] on its south edge, clk_tx at its south edge centre (x 38.892), and tile_rst_n, the chip and configuration inputs, scan_en and scan_in[3:0] on its north edge. Its supply pins are its M6 straps.
+The tile's own pins matter only for its hand-off views. They are on M5 as well, in the same 0.024 x 0.384 um shape: samples[223:0] and scan_out[3:0] on its south edge, clk_tx at its south edge centre (x 37.164), and tile_rst_n, the chip and configuration inputs, scan_en and scan_in[3:0] on its north edge (y 77.568). Its supply pins are its M6 straps.
 
 Supplies and bumps
 ------------------
 
 VDD_AO and VDD_TX are at the same voltage (0.63 V at the sign-off corner), so no level shifters are needed. VDD_TX feeds only the tiles' own grids and comes from the PMIC rail that pwr_tx_req controls. VDD_AO feeds every top cell, the clamps and the SRAMs, and must stay up whenever VDD_TX is switched.
 
-The block's supply pins are its M9 straps, 2 um wide and running from y 2.151 to 137.169 um. Each net has a strap every 20 um:
+The block's supply pins are its M9 straps, 2 um wide and running from y 2.151 to 131.769 um. Each net has a strap every 20 um:
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +190,13 @@ The block's supply pins are its M9 straps, 2 um wide and running from y 2.151 to
      - straps
    * - VDD_TX
      - x 4.16 + 20 n
-     - 35
+     - 34
    * - VDD_AO
      - x 10.826 + 20 n
-     - 35
+     - 33
    * - VSS
      - x 17.492 + 20 n
-     - 34
+     - 33
 
 VSS is one net on the die. Each tile's VSS leaves the tile on its M6 pins, which the top's M7 straps pick up and join to the M8 pairs over the tiles and to the M9 straps, so the tiles' ground and the top's ground meet in the top's own grid and every VSS bump feeds both. VDD_TX reaches the tiles the same way. The south band's VDD_AO comes from the north strip's bumps, about 110 um away, through the VDD_AO M9 straps that cross every tile and an M8 strap along the band.
 
@@ -183,43 +218,58 @@ The block has no bump or pad shapes of its own. The static drop was signed off w
      - north strip
      - VDD_AO at 30.826 + 100 k (k = 0 to 6), VSS at 77.492 + 100 k (k = 0 to 5)
 
-That gives 13 VDD_TX, 7 VDD_AO and 19 VSS bumps. The last column is at x 629 um, and u_tile7, which reaches east of it, has the worst VDD_TX drop.
+That gives 13 VDD_TX, 7 VDD_AO and 19 VSS bumps. The rows and columns are those of release 1.1, and every strap x above is still an M9 strap of its net in the final DEF of the top, with each feed point within the strap's length. The last column is at x 629 um, over u_tile7, whose east edge lies 37.144 um further east at x 666.144 um. In release 2.0 the worst VDD_TX drop is 0.65%, inside u_tile5, and the worst VDD_AO drop, 1.61%, is at the clk_tx spine in the south band.
+
+The figures below are those of the clean run of release 2.0, beside release 1.1's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - value
+     - release 1.1
+     - release 2.0
      - from
    * - static drop, top, VDD_AO
      - 1.8%
-     - 1.38% (9.63 mV at the clk_tx spine)
-     - top sign-off, clean run
+     - 1.39%
+     - 1.61%
+     - top sign-off
    * - static drop, top, VDD_TX
      - 1.8%
-     - 1.43% (9.98 mV at u_tile7)
-     - top sign-off, clean run
+     - 1.43%
+     - 0.65%
+     - top sign-off
    * - static drop, top, VSS
      - 1.8%
-     - 1.47% (10.3 mV at the east end of the DAC row)
-     - top sign-off, clean run
+     - 1.47%
+     - 0.87%
+     - top sign-off
    * - static drop inside a tile, VDD_TX
      - 0.6%
      - 0.23%
-     - tile sign-off, clean run
+     - 0.23%
+     - tile sign-off
    * - power in the workload, whole block
      -
-     - 79.25 mW, of which the tiles and SRAMs 70.79 mW
-     - top sign-off, clean run
+     - 79.29 mW, of which the tiles and SRAMs 70.79 mW
+     - 61.34 mW, of which the tiles and SRAMs 52.88 mW
+     - top sign-off
    * - power in the workload, one tile
      -
      - 7.78 mW
-     - tile sign-off, clean run
+     - 5.55 mW
+     - tile sign-off
+   * - standard-cell power in the project's workload, TT
+     -
+     - 101.785 mW
+     - 75.322 mW
+     - check-power
    * - idle standard-cell power
      - 15% of full load
      - 2.6%
-     - check-power, clean run
+     - 3.6%
+     - check-power
 
 The plan shares 2.4% of static drop at the workload's power between the tile (0.6%) and the top (1.8%), and it sets no share for the bumps and the package. Every SRAM is counted at 2 mW.
 
@@ -254,33 +304,41 @@ The constraints assume a BUFx8 driving each clock pin and a BUFx4 driving every 
 
 The DAC samples its lanes with the clock that it sends to clk_tx. The DAC lanes are therefore constrained from the clock at the clk_tx pin, through the block's own tree, with 300 ps of output delay and a minimum output delay of 0 in every mode. The 300 ps is the chip's share, and it must cover the clk_tx wire from the DAC to the pin, the lane wires back to the DAC and the DAC's setup. Inside the block the DAC row takes its clock straight from the spine at the pin, with one gate and one leaf buffer, and is not balanced against the tiles.
 
+The figures below are those of the clean run of release 2.0, beside release 1.1's (the insertion and the spread of release 1.1 were not recorded, and release 1.0's stand in).
+
 .. list-table::
    :header-rows: 1
 
    * - figure, SS, extracted
      - budget
-     - value
+     - release 1.1
+     - release 2.0
      - from
    * - insertion from the clk_tx pin to the DAC registers
      - 220 ps
-     - 204.9 to 216.2 ps
-     - make clock-report, clean run
+     - 204.9 to 216.2 ps (release 1.0)
+     - 204.1 to 211.1 ps
+     - make clock-report
    * - DAC registers about their mean arrival
      - 33.4 ps
-     - -5.7 to +5.6 ps
-     - make clock-report, clean run
+     - -5.7 to +5.6 ps (release 1.0)
+     - -3.8 to +3.2 ps
+     - make clock-report
    * - slack on the DAC ports
      - 0
-     - 21.1 ps
-     - top sign-off, clean run
+     - 15.5 ps
+     - 32.1 ps
+     - top sign-off
    * - setup slack, every mode
      - 0
-     - 21.1 ps
-     - top sign-off, clean run
+     - 15.5 ps
+     - 32.1 ps
+     - top sign-off
    * - hold slack, FF, every mode
      - 0
      - 8.5 ps
-     - top sign-off, clean run
+     - 1.0 ps (scan inputs of the tiles)
+     - top sign-off
 
 hclk serves only the north strip. The AHB-Lite and stream budgets count from the mean hclk arrival at the block's registers, so the block's own hclk insertion is not part of them.
 
@@ -333,7 +391,7 @@ The tiles lose their offsets and coefficients whenever VDD_TX goes down, so afte
 
 tx_resetn and a loss of pwr_tx_good both take VDD_TX down, so they too end in a reload. hresetn clears COEF_VALID as well, although the tiles keep their coefficients then. OFFSET and COEF writes get ERROR while TILES_READY is 0 or BUSY is 1. A START does not check COEF_VALID.
 
-From release 1.1, a product that uses fewer than eight antennas clears the CHAINS bits of its unused chains once after hresetn, with BUSY at 0. CHAINS keeps its value through tx_resetn and power cycles of the tiles, and hresetn sets it back to 0xFF. The unused chains need no offset or coefficients, and their DAC lanes stay at zero in every packet.
+From release 1.1, a product that uses fewer than eight antennas clears the CHAINS bits (0x0034) of its unused chains once after hresetn, with BUSY at 0. CHAINS keeps its value through tx_resetn and power cycles of the tiles, and hresetn sets it back to 0xFF. The unused chains need no offset or coefficients, and their DAC lanes stay at zero in every packet.
 
 Scan
 ----
@@ -352,19 +410,21 @@ Every functional flop is a scan flop (SDFH), the power controller's included. Th
      - the four chains of tile c, through the clamps
      - clk_tx
      - VDD_TX
-     - 1,588 to 1,589
+     - 1,256 for bit 4c, 1,257 for the others (release 1.1: 1,588 to 1,589)
    * - 32, 33
      - the top's clk_tx registers, beginning and ending in the DAC row
      - clk_tx
      - VDD_AO
-     - 1,341 (release 1.1: 1,341 and 1,349)
+     - 1,345 each (release 1.1: 1,341 and 1,349)
    * - 34, 35
      - the top's hclk registers
      - hclk
      - VDD_AO
-     - 778 to 779 (release 1.1: 787 and 779)
+     - 783 each (release 1.1: 787 and 779)
 
-The chain lengths are those of the final layouts, and the project's scan check flushed every chain of both levels (SCAN PASS: 36 chains of 778 to 1589 flops). In release 1.1 the eight packet_chains flops follow u_cfg_cdc.start_pending in chain 33, and CHAINS with its address-phase flag (nine flops) follow u_ahb_regs.write in chain 34. The scan check flushed every chain of the ECO top (SCAN PASS: 36 chains of 779 to 1589 flops). Both chains still begin and end where they did, so their scan ports and the DAC row ends are unchanged. Every added flop inverts, so chain 34, with nine added flops, shifts out the complement of what it did in release 1.0 for the same pattern.
+The chain lengths are those of the final layouts, and the project's scan check flushes every chain of both levels. The layout stitched every chain again, so the test patterns must be generated again for release 2.0. CHAINS and its address-phase flag (nine flops) are in chain 34 and the eight packet_chains flops in chain 33, stitched like every other register of their clock.
+
+In the clean run of release 2.0 the scan check gave ``SCAN PASS: 4 chains of 1256 to 1257 flops`` at the tile and ``SCAN PASS: 36 chains of 783 to 1345 flops`` at the top.
 
 Scan is entered with the tiles powered, and test_mode is held at 1 for the whole test. test_mode forces pwr_tx_req high so that shifting cannot remove VDD_TX, opens the clamps only while the raw pwr_tx_good is high, and bypasses the reset synchronizer. scan_en selects shifting through every chain. Both clock pins take the 10 ns shift clock, and the capture cycle runs on it as well, so no capture is timed at speed. The scan ports and scan_en have 3 ns outside the block in shift, counted on their chain's clock (scan_en on both). In operation scan_en and test_mode must be held at 0.
 
@@ -425,18 +485,21 @@ The scan ports carry nothing in operation, and their 100 ps there only keeps eve
    * - constraint
      - modes
      - reason
-   * - set_max_delay -ignore_clock_latency 667.735 ps between clk_tx and hclk, both ways (10 ns in shift)
+   * - set_max_delay -ignore_clock_latency 667.735 ps between clk_tx and hclk, both ways (10 ns in shift, from the registers of each clock and hresetn)
      - all
      - Gray pointers, synchronizer inputs and held data settle within one clk_tx period
-   * - set_false_path -hold between clk_tx and hclk, both ways
+   * - set_false_path -hold on the same paths
      - all
      - the clocks are asynchronous
    * - set_max_delay -ignore_clock_latency 1917.735 ps from hresetn to clk_tx
      - func, tiles_off
      - the 1.25 ns AHB-Lite budget and one clk_tx period to the synchronizer
-   * - set_max_delay 667.735 ps from pwr_tx_good and tx_resetn (10 ns in shift), set_false_path -hold from them
-     - all
+   * - set_max_delay 667.735 ps from pwr_tx_good and tx_resetn to their synchronizers (u_power_ctrl.u_good_sync.first and both stages of u_tx_reset_sync), set_false_path -hold on the same paths
+     - func, tiles_off
      - asynchronous inputs into synchronizers
+   * - set_max_delay 10 ns from pwr_tx_good and tx_resetn, set_false_path -hold from them
+     - shift
+     - test_mode bypasses the reset synchronizer and opens the clamps on the raw pwr_tx_good, and the tester holds both steady around every capture edge
    * - set_max_delay -ignore_clock_latency 667.735 ps to pwr_tx_req, set_false_path -hold to it
      - func, tiles_off
      - the PMIC samples it asynchronously
@@ -444,7 +507,7 @@ The scan ports carry nothing in operation, and their 100 ps there only keeps eve
      - all
      - the SRAM has a typical view only
 
-Not timed: hold between clk_tx and hclk, hold on pwr_tx_good, tx_resetn and pwr_tx_req, pwr_tx_req in shift (test_mode holds it high), test_mode in any mode, and scan_en outside shift. The sign-off times the top against the tile's Liberty views and not flat. The project's flat check of both levels, with both netlists and their parasitics, met setup (23.9 ps at SS) and hold (6.3 ps at FF) in func and tiles_off, and in shift met hold by 15.7 ps at SS and 6.3 ps at FF, in the clean run.
+Not timed: hold between clk_tx and hclk, hold on pwr_tx_good, tx_resetn and pwr_tx_req, the paths of tx_resetn that pass only the redundant term of the synthesized reset bypass in func and tiles_off (test_mode at 0 holds it off), pwr_tx_req in shift (test_mode holds it high), test_mode in any mode, and scan_en outside shift. The sign-off times the top against the tile's Liberty views and not flat. In the clean run of release 2.0 the project's flat check of both levels, with both netlists and their parasitics, met setup (33.7 ps at SS) and hold (5.7 ps at FF) in func and tiles_off, and in shift met hold by 14.0 ps at SS and 5.7 ps at FF (release 1.1: 21.8, 6.3, 21.9 and 6.3 ps).
 
 The mode constraints find their reference registers through at_mean_arrival, a procedure of the sign-off's SDC library, which names the register nearest the mean arrival of a clock. A chip-level timer without it needs that reference pin written out.
 
@@ -474,10 +537,10 @@ Hand-off files
    * - SPEF
      - parasitics at the kit's one extraction corner
    * - SDC
-     - one file for each mode (func, tiles_off and shift for the top, func and shift for the tile)
+     - one file for each mode (func, tiles_off and shift for the top, func and shift for the tile), and the base constraints that func and tiles_off source
    * - UPF
      - the power intent, constraints/LEVEL.upf
    * - MANIFEST
      - size, sha256 and commit of every file
 
-The ECO top of release 1.1 has its own hand-off, ``make handoff-eco``, in ``build/handoff/tse_top_eco/``, with the same files. Its tiles are those of release 1.0, whose views stay in ``build/handoff/tse_tile/``. Its SDC files are the ECO top's constraints, in which two exceptions are narrowed (plan, Timing exceptions), and its UPF names the clamp enable by the RTL's net tile_clamp_open in place of release 1.0's synthesized _07004_.
+This is the only hand-off of release 2.0. The top's tiles are those of the same run, and the target stops if the tile's LEF, Liberty or GDS is not the one that the top was built with. The top's UPF names the clamp enable tile_clamp_open, the RTL's net. Synthesis does not keep that name, so the top's last layout stage gives it to the routed net, and the final netlist carries it. The separate hand-off of release 1.1's ECO top (``make handoff-eco``, ``build/handoff/tse_top_eco/``) no longer exists.

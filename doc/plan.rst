@@ -416,4 +416,4 @@ packet_chains is loaded at every start_pop, also in the first cycle of a crossin
 DAC row enables
 ~~~~~~~~~~~~~~~
 
-Each DAC row's clock gate takes dac_clock_enable and its chain's term (packet_chains bit or no open packet), formed from registers of the north strip. In release 1.1 the ECO added that term as a gate ahead of the buffers of each enable, with eight new nets routed beside the finished clock spine, and the spine's first segment gained 2.7 fF. In release 2.0 the term is part of the synthesized enable logic and is placed and routed with the rest of the top, before the spine's wiring is fixed, so the enables take their own tracks like any signal of the band.
+Each DAC row's clock gate takes dac_clock_enable and its chain's term (packet_chains bit or no open packet), formed from registers of the north strip. In release 1.1 the ECO added that term as a gate ahead of the buffers of each enable, with eight new nets routed beside the finished clock spine, and the spine's first segment gained 2.7 fF. In release 2.0 the term is part of the synthesized enable logic and is placed and routed with the rest of the top, before the spine's wiring is fixed, so the enables take their own tracks like any signal of the band. The DAC registers themselves are put under their pins in the band after global placement (flow/tse_top/global_place.tcl), because global placement had left two of them up to 81 um from their lanes, with their leaf buffer's load and two repair buffers on the port path. In the clean run of release 2.0 the DAC ports have 32.1 ps of setup slack at SS (release 1.0 21.1 ps, release 1.1 15.5 ps), the DAC row's insertion is 204.1 to 211.1 ps against its 220 ps budget, and the DAC row gates' enables have at least the 41.1 ps of the top's worst internal path, which now ends at u_sequencer.count_last (release 1.1: 37.9 ps at a gate enable).

@@ -144,7 +144,7 @@ Reset across a START's crossing
 
 ``make check-start-reset`` builds tests/start_reset_tb.sv with the RTL in Verilator. It powers the tiles, writes every chain's offset and coefficients, and then repeats one sequence: CHAINS written to 0x0F, START, and hresetn asserted at an offset from the end of the START's data phase. The offsets step by a quarter of a clk_tx period from that point to four cycles past the START's start_pop, for four phases of the START against clk_tx, 122 in all, so every cycle of the START's crossing gets a reset at several phases of each clock. At every clk_tx edge after a start_pop, packet_chains must equal the CHAINS value written before that START, the DAC ports of the chains left out must stay zero, and every lane must be zero from eight cycles after hresetn. After each reset CHAINS must read 0xFF, and a new START with CHAINS at 0xF0 must end with DONE and samples on exactly chains 4 to 7. A time-out, a missing start_pop or a refused START fails the run. It takes about 10 s of simulation.
 
-``make check-start-reset-bad`` runs it on release 1.1's register block and configuration crossing (tests/cases/start_reset_live_chains), in which packet_chains reads the live CHAINS at start_pop. That fails at 23 offsets, 7 of them with 0xFF taken in place of 0x0F where hresetn came 2.0 to 3.5 cycles after the START. Both run in CI and in ``make signoff``. The simulation is two-state and runs one ratio of the clocks, so a metastable sample is not modelled, and the 0xFF window is reached in one of the four phases.
+``make check-start-reset-bad`` runs it on the RTL with release 1.1's configuration crossing, made by sed edits in tests/cases/start_reset_live_chains, in which packet_chains reads the live CHAINS register at start_pop. That fails at 11 offsets, each with 0xFF taken in place of 0x0F, where hresetn came 1.0 to 3.5 cycles after the START. Both run in CI and in ``make signoff``. The simulation is two-state and runs one ratio of the clocks, so a metastable sample is not modelled, and the 0xFF window is reached in one of the four phases.
 
 Readings of the specification
 -----------------------------
@@ -176,7 +176,7 @@ Not covered
 Mutants
 -------
 
-The sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and a mutant counts as caught when a run fails or hangs on it. The figures below come from the sign-off's mutants check in the clean run of release 1.0 (``make signoff`` from a clean checkout, recorded in the run record of that name).
+The sign-off draws 30 mutants over all modules and 20 more in control logic at each level, and a mutant counts as caught when a run fails or hangs on it. The figures below come from the sign-off's mutants check in the clean run of release 1.0 (``make signoff`` from a clean checkout, recorded in the run record of that name). Release 2.0's are given further down.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ The numbers are those of the sign-off's draw. Three mutants survived before the 
 
 Mutant 24 changes no port. Only the probe sees it, and the sign-off's bench may not contain the probe. The bench with the probe was built in Verilator on a copy of the RTL with the mutant and run as the sign-off runs its mutants (random initial values, assertions off). Every one of the twelve runs failed with ``tile 5 clock gate: open in cycle 15501 more than 5 cycles after its last write or packet`` or the same at another cycle, and test=idle failed the same way in the four-state simulator.
 
-The ECO top of release 1.1 has a draw of its own on the patched RTL, in its sign-off (signoff/tse_top_eco.toml). In the clean run of release 1.1 it caught 28 of 30 mutants over all modules and 20 of 20 in control logic, with one more proved equivalent. One survivor is top 24 of release 1.0, and the other, 5, lies in the new logic:
+Release 1.1's ECO top had a draw of its own on the patched RTL, which caught 28 of 30 mutants over all modules and 20 of 20 in control logic. Release 2.0 draws on its own RTL at both levels. In its clean run the tile caught 30 of 30 and 19 of 20, with 95 surviving as before, and the top 28 of 30 and 20 of 20, with two survivors:
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +224,14 @@ The ECO top of release 1.1 has a draw of its own on the patched RTL, in its sign
    * - mutant
      - change
      - now
-   * - ECO top 5
-     - packet_open stuck at 0 in the DAC row enable's term NOT packet_open, so that a disabled chain's DAC row is clocked through the packet
-     - survives in the sign-off, caught by the probe of ``make bench`` in the patched copy (bad case eco_dac_row_ignores_chain, the same change)
+   * - top 6 (release 2.0)
+     - packet_open stuck at 0 in the DAC row enable's term NOT packet_open, so that a disabled chain's DAC row is clocked through the packet (release 1.1's ECO top 5)
+     - survives in the sign-off, caught by the probe of ``make bench`` (bad case chains_dac_row_ignored, the same change)
+   * - top 24 (release 2.0)
+     - bit 2 of tile_hold ignored where it is tested for zero, so that a tile clock stays open after a write
+     - survives in the sign-off, caught by the probe of ``make bench`` (bad case tile_clock_held_open)
 
-Mutant 5 changes no port either. A disabled chain's tile takes only zero chips and is not clocked through the packet, so its outputs are zero, and a DAC row that is clocked only loads that zero again. The fault costs power alone, which the probe sees as the row's clock gate opening in a packet that leaves the chain out.
+Mutant 6 changes no port either. A disabled chain's tile takes only zero chips and is not clocked through the packet, so its outputs are zero, and a DAC row that is clocked only loads that zero again. The fault costs power alone, which the probe sees as the row's clock gate opening in a packet that leaves the chain out.
 
 ``make bench-bad`` keeps this case: it applies the mutant from tests/cases to a copy of the RTL, builds the bench with the probe and requires test=idle to fail on the probe's message. It runs in ``make checks-bad`` and in CI.
 

@@ -388,5 +388,105 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 209 cells added
      - ``release_1.1.rst``
+   * - build of the folded RTL (72c4f54)
+     - tile and top
+     - GDS and views
+     - tile 71.0, top 22.5
+     - 0
+     - tile 6.2
+     - not read
+     - 0
+     - tile 4,194.0, 69.4%
+     - ``fold_equivalence.rst``, ``power_analysis.rst``
+   * - term stage, one phase select a window copy
+     - tile
+     - placement
+     - 5.6 (ideal clocks)
+     - not read
+     - not timed
+     - not routed
+     - not routed
+     - cells 3,429.1
+     - ``term_stage.rst``
+   * - term stage, a phase select a lane (kept)
+     - tile and top
+     - GDS and views
+     - tile 33.1, top 27.2
+     - 0
+     - tile 9.0, top 2.9
+     - tile 17, top 4 (last iteration)
+     - 0
+     - tile 3,661.5, 67.1%
+     - ``term_stage.rst``
+   * - term stage inside each lane
+     - tile and top
+     - GDS and views
+     - tile 34.3, top 28.1
+     - 0
+     - tile 9.3
+     - not read
+     - 0
+     - tile cells 3,519.7 at placement
+     - ``term_stage.rst``
+   * - sign-off of tse_tile, term stage
+     - tile
+     - sign-off, FAIL (record only)
+     - 37.7
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 3,636.9 cells
+     - ``term_stage.rst``
+   * - sign-off slack of tse_top, power controller's borders kept
+     - top
+     - sign-off --only slack, FAIL
+     - -7.2 (dac7_data[6])
+     - not read
+     - -1.1 (shift, FF)
+     - 0
+     - 0
+     -
+     - ``clean_run_2.0.rst``
+   * - slack of tse_top, DAC registers under their pins
+     - top
+     - sign-off --only slack, FAIL
+     - met
+     - 0
+     - -6.6 (shift, FF, scan_en)
+     - 0
+     - 0
+     -
+     - ``clean_run_2.0.rst``
+   * - slack of tse_top, scan_en's hold bound in the flow
+     - top
+     - sign-off --only slack,electrical, PASS
+     - 32.1
+     - 0
+     - 1.0
+     - 4 (last iteration)
+     - 0
+     -
+     - ``clean_run_2.0.rst``
+   * - clean run of release 2.0, make signoff at f95496b
+     - tile and top
+     - sign-off, PASS at both, every check
+     - 37.7, 32.1
+     - 0
+     - 8.6, 1.0
+     - 0
+     - 0
+     - 3,636.9 and 3,107.9 cells
+     - ``clean_run_2.0.rst``
+   * - release 2.0, tile and top, --release
+     - tile and top
+     - sign-off, PASS at both, record compared
+     - 37.7, 32.1
+     - 0
+     - 8.6, 1.0
+     - 0
+     - 0
+     - 3,636.9 and 3,107.9 cells
+     - ``release_2.0.rst``
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, and in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, and in ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.

@@ -148,3 +148,29 @@ The sign-off's timing checks on the same copy passed, with the worst slack of ev
      - 4,364 ps
 
 Synthesis reads the base constraints too, and its SDC reader took the narrowed file with no warning. The ECO top itself was not built, so the patch was checked on release 1.0's database only, and the sign-off of the ECO top will record the lower count of excepted endpoints. The flow's own constraint on scan_en (``tse_top.scan.sdc``) is no mode of the sign-off and is not counted here.
+
+Release 2.0
+-----------
+
+Release 2.0 carries release 1.1's narrowed constraints unchanged. ``make exception-report`` on the final top of release 2.0 (the layout of its clean run) found every exception matching paths and none covering a path between registers of one clock, with these endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - func and tiles_off
+     - shift
+   * - bounds of the crossings and their hold cuts (tse_top.sdc lines 30 to 36, tse_top.shift.sdc lines 38 to 44)
+     - 87, 457, 87 and 457
+     - 87, 457, 87 and 457
+   * - the bound from pwr_tx_good and tx_resetn to their synchronizers, and its hold cut (lines 46 and 48)
+     - 3 and 3
+     -
+   * - the single-endpoint bounds (lines 38, 50 and 52)
+     - 1, 1 and 1
+     -
+   * - the shift crossings' bound and hold cut (tse_top.shift.sdc lines 48 and 50)
+     -
+     - 2,576 and 2,576
+
+The sign-off's exceptions check of the clean run counted 21 exceptions and 8,434 excepted endpoints over the modes (release 1.1: 8,498). The flow's scan_en constraint, which release 2.0 changed, is no mode of the sign-off and is not counted.

@@ -15,13 +15,13 @@ TOP_FLOORPLAN_INPUTS := flow/tse_top/config.mk flow/floorplan.mk flow/tse_top/ou
 	flow/tse_top/floorplan.tcl flow/tse_top/macros.tcl flow/tse_top/pins.tcl flow/tse_top/pdn.tcl \
 	flow/scan_replace.tcl
 TILE_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_tile/global_place.tcl
-TOP_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_top/global_place.tcl
+TOP_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_top/global_place.tcl flow/tse_top/nets.tcl
 TILE_CTS_INPUTS := flow/after_tree.tcl constraints/tse_tile.sdc
 TOP_CTS_INPUTS := flow/after_tree.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
 	flow/tse_top/clock_report.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
 ECO_INPUTS := flow/eco.tcl
 # the top's tree and ECO also read the flow's scan_en constraints (SCAN_SDC)
-TOP_ECO_INPUTS := $(ECO_INPUTS) constraints/tse_top.scan.sdc flow/tse_top/clamp_net.tcl
+TOP_ECO_INPUTS := $(ECO_INPUTS) constraints/tse_top.scan.sdc flow/tse_top/clamp_net.tcl flow/tse_top/nets.tcl
 
 # the tile's hand-off views, which the top is synthesized and laid out with
 TILE_VIEWS := $(TILE_FINAL)/tse_tile.lef $(TILE_FINAL)/tse_tile_slow.lib $(TILE_FINAL)/tse_tile_typical.lib \

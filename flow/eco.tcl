@@ -66,10 +66,10 @@ if {[misses]} {
   file copy -force [file dirname $::env(REPORTS_DIR)]/base/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
 }
 
-# The clamp enable takes its RTL name only here, because the tree and the
-# repairs before this stage rebuild the net that carries it.
-if {$::env(DESIGN_NAME) eq "tse_top"} {
-  source flow/tse_top/clamp_net.tcl
+# RTL names that the UPF needs are given only here, because the tree and the
+# repairs before this stage rebuild the nets that carry them.
+if {[info exists ::env(ECO_NAMES_TCL)]} {
+  source $::env(ECO_NAMES_TCL)
 }
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -218,6 +218,7 @@ check-power: check-netlists $(CHECK_CELLS)
 # netlists and activity, and the sign-off's report of the tile where a run of
 # its power check has left one (SIGNOFF_POWER, a sign-off output folder).
 BREAKDOWN := build/power_breakdown
+BREAKDOWN_LIBS = $(call corner_libs,TT) $(RAM_LIB)
 SIGNOFF_POWER ?= build/signoff/tse_tile
 
 .PHONY: power-breakdown
@@ -226,10 +227,10 @@ power-breakdown:
 	mkdir -p $(BREAKDOWN)/signoff_tile
 	rm -f $(BREAKDOWN)/signoff_tile/instances.tsv
 	! test -s $(SIGNOFF_POWER)/power/instances.tsv || cp $(SIGNOFF_POWER)/power/instances.tsv $(BREAKDOWN)/signoff_tile/
-	CHECK_NETLISTS=$(CHECK_NETLISTS) CHECK_OUT=$(CHECKS)/power CHECK_LIBS="$(call corner_libs,TT) $(RAM_LIB)" \
+	CHECK_NETLISTS=$(CHECK_NETLISTS) CHECK_OUT=$(CHECKS)/power CHECK_LIBS="$(BREAKDOWN_LIBS)" \
 		BREAKDOWN_OUT=$(BREAKDOWN) $(call check_session,scripts/power_breakdown.tcl) > $(BREAKDOWN)/power_breakdown.log 2>&1 || \
 		(tail -20 $(BREAKDOWN)/power_breakdown.log; false)
-	python3 scripts/power_breakdown.py --libs $(call corner_libs,TT) $(RAM_LIB) --out $(BREAKDOWN) > $(BREAKDOWN)/breakdown.txt || \
+	python3 scripts/power_breakdown.py --libs $(BREAKDOWN_LIBS) --out $(BREAKDOWN) > $(BREAKDOWN)/breakdown.txt || \
 		(tail -20 $(BREAKDOWN)/breakdown.txt; false)
 	grep -A12 '^power by level' $(BREAKDOWN)/breakdown.txt
 	tail -4 $(BREAKDOWN)/breakdown.txt
@@ -238,7 +239,7 @@ power-breakdown:
 .PHONY: power-breakdown-bad
 power-breakdown-bad:
 	test -s $(BREAKDOWN)/instances.tsv
-	! python3 scripts/power_breakdown.py --libs $(call corner_libs,TT) $(RAM_LIB) --out $(BREAKDOWN)/bad \
+	! python3 scripts/power_breakdown.py --libs $(BREAKDOWN_LIBS) --out $(BREAKDOWN)/bad \
 		--power-log tests/cases/power_breakdown_wrong_total.log > $(BREAKDOWN)/bad.txt
 	grep '^FAIL the table does not add up to the power check' $(BREAKDOWN)/bad.txt
 

@@ -1,8 +1,8 @@
 START_RESET_DIR := build/start_reset
-START_RESET_RTL := rtl/tse_pkg.sv $(filter-out rtl/tse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+START_RESET_RTL := $(BENCH_RTL)
 START_RESET_SOURCES := tb/models/icg_cell.sv tb/models/fakeram_256x64.sv model/tse_model.sv tb/tse_bench_pkg.sv \
 	tb/tse_ahb_master.sv tb/tse_pmic.sv tests/start_reset_tb.sv
-START_RESET_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module start_reset_tb
+START_RESET_FLAGS := $(filter-out --top-module tse_tb,$(BENCH_FLAGS)) --top-module start_reset_tb
 
 # The bad input is the RTL with release 1.1's configuration crossing, in which packet_chains reads the live
 # CHAINS register at start_pop: sed edits of tse_cfg_cdc.sv and of the top, which connects CHAINS to it again.

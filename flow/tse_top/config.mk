@@ -66,6 +66,9 @@ export HOLD_SLACK_MARGIN = 6
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/tse_top/layer_rc.tcl
+
+# the UPF's clamp enable, named on the routed top in the ECO stage
+export ECO_NAMES_TCL = flow/tse_top/clamp_net.tcl
 export PWR_NETS_VOLTAGES = VDD_AO 0.63
 export GND_NETS_VOLTAGES = VSS 0
 

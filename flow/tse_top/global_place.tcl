@@ -4,6 +4,7 @@
 # costs the port path its margin. Every one is therefore put under its pin,
 # in the band, before detailed placement and before the chains are stitched
 # by location.
+source flow/tse_top/nets.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set tile_bottom [[[$block findInst u_tile0] getBBox] yMin]
@@ -14,19 +15,11 @@ set farthest 0.0
 
 foreach port [$block getBTerms] {
   if {![regexp {^dac[0-7]_data\[[0-9]+\]$} [$port getName]]} continue
-  set net [$port getNet]
-  while {1} {
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} { set driver $pin }
-    }
-    if {$driver eq "NULL"} {
-      utl::error FLW 81 "no register behind [$port getName]"
-    }
-    set register [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$register getMaster] getName]]} break
-    set net [[$register findITerm A] getNet]
+  set driver [net_driver [net_behind [$port getNet] {^(BUF|INV)}]]
+  if {$driver eq "NULL"} {
+    utl::error FLW 81 "no register behind [$port getName]"
   }
+  set register [$driver getInst]
   if {![[$register getMaster] isSequential]} {
     utl::error FLW 82 "[$port getName] is driven by [$register getName], not by a register"
   }

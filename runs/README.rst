@@ -438,6 +438,16 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 3,636.9 cells
      - ``term_stage.rst``
+   * - two sign-offs of tse_top in the term stage build, stopped
+     - top
+     - stopped: the layout was rebuilt under them (clamp name, then DAC placement)
+     - not read
+     -
+     -
+     -
+     -
+     -
+     - ``clean_run_2.0.rst``
    * - sign-off slack of tse_top, power controller's borders kept
      - top
      - sign-off --only slack, FAIL
@@ -498,5 +508,25 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      -
      -
      -
+   * - rebuild after the shared net walks and the ECO naming setting (b603936)
+     - tile and top
+     - GDS and views
+     - equal to the clean run
+     - 0
+     - equal to the clean run
+     -
+     - 0
+     - final DEF, LEF, netlist and SPEF equal to the clean run's
+     - ``clean_run_2.0.rst``
+   * - CI of b603936
+     - tile and top
+     - CI, PASS (5 passed, 0 failed, 16.0 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, and in ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, and in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.

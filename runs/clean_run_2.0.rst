@@ -30,7 +30,7 @@ The two verdict lines:
    SIGNOFF PASS tse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The record check was not applicable because the run wrote its figures to ``signoff.csv`` in place of comparing them. The layouts of this run are byte for byte those of the build in which the commit's last changes were judged (the final DEF, LEF and synthesized netlist of both levels have the same sha256).
+The record check was not applicable because the run wrote its figures to ``signoff.csv`` in place of comparing them. Every check line of both sign-offs, with the mutant survivors, is in ``clean_run_2.0_signoff.txt``. The layouts of this run are byte for byte those of the build in which the commit's last changes were judged (the final DEF, LEF and synthesized netlist of both levels have the same sha256).
 
 Before the clean run
 --------------------
@@ -225,3 +225,9 @@ From ``make power-breakdown`` in this run and in the build of release 1.1's RTL 
      - 75.32
 
 The release 2.0 figures, like release 1.1's, come from activity without cell delays, so the glitches that the term logic now sends into the carry-save tree are not in them.
+
+After the release
+-----------------
+
+Commit b603936 moved the net walks of the DAC placement and the clamp naming into one file (flow/tse_top/nets.tcl), made the ECO stage's naming a setting of the level (ECO_NAMES_TCL), and let the reset sweep take the bench's flags. Both levels were built again from it on this run's build: every stage whose script changed ran again, and the final DEF, LEF, synthesized and final netlists and SPEF of both levels came out equal to this run's byte for byte, with the GDS equal in geometry (only the header's date differs). check-upf, check-start-reset with its bad input, check-power (75.322 mW) and power-breakdown with its bad input passed again.
+

@@ -23,7 +23,7 @@ signoff run signoff/tse_tile.toml --release   SIGNOFF PASS tse_tile: 28 passed; 
 signoff run signoff/tse_top.toml --release    SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-Both levels are signed off: the sign-off command gives SIGNOFF PASS on tse_tile and tse_top in the clean run and with the release bars, and every project check passes. The commits after 521e3e6 add run records and documents, and one builds the reset sweep's bad input from sed edits of the RTL in place of copies of release 1.1's files, which touches no design input, view or figure; make check-start-reset-bad was run again and fails as before.
+Both levels are signed off: the sign-off command gives SIGNOFF PASS on tse_tile and tse_top in the clean run and with the release bars, and every project check passes. The commits after 521e3e6 add run records and documents, build the reset sweep's bad input from sed edits of the RTL (5c657fe), and share two net walks of the top's layout hooks and make the ECO stage's naming a setting of the level (b603936). Neither changes a design input, view or figure: both levels built from b603936 give the clean run's final DEF, LEF, netlists and SPEF byte for byte ([runs/clean_run_2.0.rst](runs/clean_run_2.0.rst), After the release).
 
 ## Releases 1.1 and 1.0
 

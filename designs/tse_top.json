@@ -73,7 +73,7 @@
       "+test=resets",
       "+test=sweep",
       "+test=power",
-      "+test=chains"
+      "+test=chains+drain"
     ]
   },
   "spec": "doc/interface.rst",

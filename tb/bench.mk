@@ -5,16 +5,16 @@ BENCH_MODEL := model/tse_model.sv
 BENCH_SOURCES := tb/tse_bench_pkg.sv tb/tse_ahb_master.sv tb/tse_stream_source.sv tb/tse_pmic.sv \
 	tb/tse_dac_scoreboard.sv tb/tse_tb.sv
 
-# The tile clock gate probe reaches into the design, which the sign-off's bench must not do, so only this
-# build binds it in and designs/*.json leave it out.
-BENCH_PROBES := tb/tse_gate_probe.sv
+# The probes of the tile clock gates and of the tile outputs reach into the design, which the sign-off's
+# bench must not do, so only this build binds them in and designs/*.json leave them out.
+BENCH_PROBES := tb/tse_gate_probe.sv tb/tse_tile_probe.sv
 
 # scratch copies of the cell models in the build folder serve until tb/models has them
 BENCH_CELLS := $(firstword $(wildcard tb/models/icg_cell.sv) $(BENCH_DIR)/models/icg_cell.sv) \
 	$(firstword $(wildcard tb/models/fakeram_256x64.sv) $(BENCH_DIR)/models/fakeram_256x64.sv)
 
 BENCH_RUNS := test=workload test=idle test=preamble test=sts test=offsets test=packets test=streams \
-	test=ahb test=resets test=sweep test=power test=resets,seed=2 test=chains
+	test=ahb test=resets test=sweep test=power test=resets,seed=2 test=chains+drain
 
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tse_tb
 
@@ -73,7 +73,9 @@ endef
 # The clock gate probe must fail on a tile clock that stays open once tile
 # 5's window is empty, and test=chains on steering that ignores a disabled
 # chain in an abort, on enables that never reach the packet, and (through the
-# probe) on a disabled chain's DAC row clocked through the packet.
+# probe) on a disabled chain's DAC row clocked through the packet. test=drain
+# must fail on DAC rows that the abort's drain leaves uncleared, and (through
+# the tile probe) on a coefficient write lost while chips are in the window.
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
 
 .PHONY: bench-bad
@@ -82,3 +84,5 @@ bench-bad:
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/chains_steer_not_gated,chains_steer_not_gated,tse_steer.sv,chains,chain 0 back in after the abort: dac0 has [0-9]* mismatching cycles)
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/chains_ignored,chains_ignored,tse_cfg_cdc.sv,chains,dac0 has [0-9]* mismatching cycles)
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/chains_dac_row_ignored,chains_dac_row_ignored,tse_top.sv,chains,dac row 0 clock gate: open in cycle [0-9]* in a packet that leaves the chain out)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/drain_dac_not_cleared,drain_dac_not_cleared,tse_top.sv,drain,DAC lanes after the abort with chains 0 and 1 written: dac[0-9] nonzero in cycle [0-9]*)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/drain_write_lost,drain_write_lost,tse_tile.sv,drain,tile 1 output has [0-9]* mismatching cycles against the tile model)

@@ -46,6 +46,7 @@ endef
 CHECK_LIBS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 layout_session = CHECK_LEVEL=$(1) CHECK_ARGUMENT=$(3) CHECK_ODB=build/$(1)/results/asap7/$(1)/base/3_place.odb \
+	CHECK_SPARES=build/$(1)/results/asap7/$(1)/base/spares.tsv \
 	CHECK_LIBS="$(CHECK_LIBS) $($(1)_MACRO_LIBS)" $(LAYOUT_TOOL) -no_splash -exit $(2)
 
 # the same on a level's final database, with its parasitics and router report, at both corners

@@ -16,8 +16,8 @@ TOP_FLOORPLAN_INPUTS := flow/tse_top/config.mk flow/floorplan.mk flow/tse_top/ou
 	flow/scan_replace.tcl
 TILE_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_tile/global_place.tcl
 TOP_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_top/global_place.tcl flow/tse_top/nets.tcl
-TILE_CTS_INPUTS := flow/after_tree.tcl constraints/tse_tile.sdc
-TOP_CTS_INPUTS := flow/after_tree.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
+TILE_CTS_INPUTS := flow/after_tree.tcl flow/spares.tcl flow/spare_targets.tcl flow/tse_tile/spares.tcl constraints/tse_tile.sdc
+TOP_CTS_INPUTS := flow/after_tree.tcl flow/spares.tcl flow/spare_targets.tcl flow/tse_top/spares.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
 	flow/tse_top/clock_report.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
 ECO_INPUTS := flow/eco.tcl
 # the top's tree and ECO also read the flow's scan_en constraints (SCAN_SDC)
@@ -198,12 +198,12 @@ handoff: views-tile views-top
 
 # checks
 
-check-floorplan: place-tile place-top
+check-floorplan: cts-tile cts-top
 	$(call layout_session,tse_tile,scripts/check_floorplan.tcl,)
 	$(call layout_session,tse_top,scripts/check_floorplan.tcl,)
 
 # the check must fail on a spoiled tile, for each of the spoils
-check-floorplan-bad: place-tile
+check-floorplan-bad: cts-tile
 	mkdir -p build/flow
 	$(call layout_session,tse_tile,scripts/check_floorplan.tcl,tests/cases/floorplan_bad_tile.tcl) \
 		> build/flow/floorplan_bad_tile.txt 2>&1; test $$? -eq 1

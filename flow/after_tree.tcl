@@ -20,3 +20,7 @@ report_worst_slack -min -digits 1
 if {[info exists ::env(CLOCK_REPORT_TCL)]} {
   source $::env(CLOCK_REPORT_TCL)
 }
+
+if {[info exists ::env(SPARE_TARGETS_TCL)]} {
+  source flow/spares.tcl
+}

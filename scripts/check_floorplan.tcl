@@ -292,12 +292,33 @@ if {$level eq "tse_tile"} {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set utilization [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+
+  # the spares go in after the tree, from their table
+  set spare_area 0.0
+  if {[info exists ::env(CHECK_SPARES)]} {
+    if {![file readable $::env(CHECK_SPARES)]} {
+      fail "utilization: no spare table $::env(CHECK_SPARES)"
+    } else {
+      set stream [open $::env(CHECK_SPARES)]
+      gets $stream
+      set groups {}
+      while {[gets $stream line] >= 0} {
+        set master [[ord::get_db] findMaster [lindex [split $line \t] 1]]
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        dict set groups [lindex [split $line \t] 3] 1
+      }
+      close $stream
+      set tie [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+      set spare_area [expr {$spare_area + [dict size $groups] * [um [$tie getWidth]] * [um [$tie getHeight]]}]
+    }
+  }
+  set utilization [expr {($area + $spare_area) / ([um [$core dx]] * [um [$core dy]])}]
   set target [setting TILE_UTILIZATION]
   if {abs($utilization - $target) > 0.04} {
-    fail [format "utilization: %.1f%%, the target is %.0f%% within 4 points" [expr {100 * $utilization}] [expr {100 * $target}]]
+    fail [format "utilization: %.1f%% with %.2f um2 of spares, the target is %.0f%% within 4 points" \
+      [expr {100 * $utilization}] $spare_area [expr {100 * $target}]]
   } else {
-    note [format "utilization: %.1f%% of the core" [expr {100 * $utilization}]]
+    note [format "utilization: %.1f%% of the core with %.2f um2 of spares" [expr {100 * $utilization}] $spare_area]
   }
 
   set lane_width [expr {[um [$core dx]] / 16}]

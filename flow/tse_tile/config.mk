@@ -47,6 +47,7 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP
 	-sink_clustering_max_diameter 10 $(CTS_LIMITS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/after_tree.tcl
+export SPARE_TARGETS_TCL = flow/tse_tile/spares.tcl
 export HOLD_SLACK_MARGIN = 6
 
 # final report

@@ -38,9 +38,9 @@ add_pst_state TILES_OFF -pst TSE_PST -state {ON OFF GND}
 # holds, in any size that timing repair may give them. The layout flow never
 # reads this file, so no cell is inserted.
 # tile_clamp_open is the top-level net of the RTL that is high while the
-# clamps are open (the complement of isolation_enable). The ECO gave the
-# routed top's net this name, so the file names no net that synthesis made
-# up. Synthesis merged the DAC register's clear into the enable of the
+# clamps are open (the complement of isolation_enable). The top's last
+# layout stage gives the routed net this name, so the file names no net that
+# synthesis made up. Synthesis merged the DAC register's clear into the enable of the
 # sample clamps, which therefore take tile_clamp_open through an AND gate,
 # while the scan output clamps take it through buffers.
 foreach tile {0 1 2 3 4 5 6 7} {

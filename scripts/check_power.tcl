@@ -2,6 +2,9 @@ set netlists $::env(CHECK_NETLISTS)
 set out $::env(CHECK_OUT)
 set limit 0.15
 
+# 85% of release 1.1's 101.785 mW
+set workload_limit_mw 86.5
+
 foreach library $::env(CHECK_LIBS) {
   read_liberty $library
 }
@@ -42,6 +45,12 @@ foreach run {idle workload} {
 
 if {$cells(workload) <= 0} {
   puts "FAIL the workload has no standard-cell power"
+  exit 1
+}
+set workload_mw [expr {1e3 * $cells(workload)}]
+puts [format "workload power: %.3f mW of standard-cell power, the limit is %.1f mW" $workload_mw $workload_limit_mw]
+if {$workload_mw > $workload_limit_mw} {
+  puts "FAIL workload power above the limit"
   exit 1
 }
 set ratio [expr {$cells(idle) / $cells(workload)}]

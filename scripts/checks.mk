@@ -243,7 +243,8 @@ power-breakdown-bad:
 		--power-log tests/cases/power_breakdown_wrong_total.log > $(BREAKDOWN)/bad.txt
 	grep '^FAIL the table does not add up to the power check' $(BREAKDOWN)/bad.txt
 
-# tile clocks and DAC rows that never stop must fail
+# tile clocks and DAC rows that never stop must fail, and so must a workload
+# whose every toggle count is ten times over
 check-power-bad: check-netlists $(CHECK_CELLS)
 	$(call export_netlist,tse_top,$(TOP_CHECK_ODB),$(CHECKS)/bad/power,tests/cases/power_gates_open.tcl)
 	cp $(CHECK_NETLISTS)/tse_tile.v $(CHECK_NETLISTS)/tse_tile.spef $(CHECKS)/bad/power/
@@ -252,6 +253,12 @@ check-power-bad: check-netlists $(CHECK_CELLS)
 	! $(call power_ratio,$(CHECKS)/bad/power,$(CHECKS)/bad/power)
 	grep '^idle\|^workload' $(CHECKS)/bad/power/power.log
 	grep -q '^FAIL idle power above the limit' $(CHECKS)/bad/power/power.log
+	mkdir -p $(CHECKS)/bad/power_toggles
+	cp $(CHECKS)/power/idle.pins.saif $(CHECKS)/bad/power_toggles/
+	sed -f tests/cases/power_workload_toggles.sed $(CHECKS)/power/workload.pins.saif > $(CHECKS)/bad/power_toggles/workload.pins.saif
+	! $(call power_ratio,$(CHECK_NETLISTS),$(CHECKS)/bad/power_toggles)
+	grep '^workload' $(CHECKS)/bad/power_toggles/power.log
+	grep -q '^FAIL workload power above the limit' $(CHECKS)/bad/power_toggles/power.log
 
 # threshold flavours, with the floorplan check for utilization and channels
 

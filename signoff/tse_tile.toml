@@ -84,3 +84,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
+
+# 85% of release 1.1's 7.784 mW, the power target of release 2.0.
+[[goal]]
+figure = "power_mw"
+max = 6.62

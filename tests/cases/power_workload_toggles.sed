@@ -1,0 +1,2 @@
+# every toggle count ten times over
+s/(TC \([0-9][0-9]*\))/(TC \10)/g

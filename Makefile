@@ -288,6 +288,7 @@ clean-top:
 
 include scripts/checks.mk
 include scripts/pins.mk
+include scripts/glitch.mk
 
 include ci.mk
 include tb/bench.mk

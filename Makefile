@@ -17,7 +17,8 @@ TOP_FLOORPLAN_INPUTS := flow/tse_top/config.mk flow/floorplan.mk flow/tse_top/ou
 TILE_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_tile/global_place.tcl
 TOP_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_top/global_place.tcl flow/tse_top/nets.tcl
 TILE_CTS_INPUTS := flow/after_tree.tcl flow/spares.tcl flow/spare_targets.tcl flow/tse_tile/spares.tcl constraints/tse_tile.sdc
-TOP_CTS_INPUTS := flow/after_tree.tcl flow/spares.tcl flow/spare_targets.tcl flow/tse_top/spares.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
+TOP_CTS_INPUTS := flow/after_tree.tcl flow/spares.tcl flow/spare_targets.tcl flow/tse_top/spares.tcl flow/tse_top/keep_nets.tcl \
+	flow/tse_top/nets.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
 	flow/tse_top/clock_report.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
 ECO_INPUTS := flow/eco.tcl
 # the top's tree and ECO also read the flow's scan_en constraints (SCAN_SDC)

@@ -9,6 +9,9 @@ if {[info exists ::env(SCAN_SDC)]} {
   read_sdc $::env(SCAN_SDC)
 }
 estimate_parasitics -placement
+if {[info exists ::env(KEEP_NETS_TCL)]} {
+  source $::env(KEEP_NETS_TCL)
+}
 
 repair_timing_helper
 detailed_placement

@@ -12,6 +12,7 @@ TILES = [f"u_tile{chain}" for chain in range(8)]
 
 LANE = r"g_lane\[\d+\]\.u_lane\."
 BUFFER_RULES = [
+    ("spare cells", "spare groups", r"spare_g\d+_"),
     ("hold and repair buffers", "hold buffers", r"hold\d+$"),
     ("hold and repair buffers", "repair buffers", r"(rebuffer|load_slew|max_length|split|wire)\d+$"),
     ("port buffers", "port buffers", r"(input|output)\d+$"),
@@ -50,7 +51,7 @@ TILE_UNITS = [
     "input registers and write decode", "chip window and phase select", "coefficient banks",
     "term select logic", "term registers", "window and selects a cycle later", "carry-save tree", "partial registers",
     "final adder and saturation", "output registers", "clock tree buffers",
-    "hold and repair buffers", "port buffers", "others", "unassigned",
+    "hold and repair buffers", "port buffers", "spare cells", "others", "unassigned",
 ]
 
 TOP_RULES = [
@@ -90,7 +91,7 @@ TOP_LOGIC = {
 
 TOP_UNITS = [
     "DAC row registers", "clamps", "steering", "packet logic", "AHB registers", "power controller",
-    "clock tree and gates", "hold and repair buffers", "port buffers", "others", "unassigned",
+    "clock tree and gates", "hold and repair buffers", "port buffers", "spare cells", "others", "unassigned",
 ]
 
 CELL_RULES = [

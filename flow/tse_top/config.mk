@@ -62,6 +62,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_BALANCE_TCL = flow/tse_top/clock_balance.tcl
 export CLOCK_REPORT_TCL = flow/tse_top/clock_report.tcl
 export POST_CTS_TCL = flow/after_tree.tcl
+export KEEP_NETS_TCL = flow/tse_top/keep_nets.tcl
 export SPARE_TARGETS_TCL = flow/tse_top/spares.tcl
 export HOLD_SLACK_MARGIN = 6
 

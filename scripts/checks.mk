@@ -80,17 +80,27 @@ $(CHECKS)/cells/asap7_%.v:
 
 # scan shift
 
+# The spare flops are in no chain, so the chains must hold every other flop.
+# scan_flops counts those in a netlist, and spare_flops checks that the
+# netlist's spare flops are those of the level's spare table:
+# $(call scan_flops,NETLIST), $(call spare_flops,NETLIST,TABLE)
+scan_flops = $$(grep '^ *SDFH' $(1) | grep -vc ' spare_g')
+spare_flops = test "$$(grep '^ *SDFH' $(1) | grep -c ' spare_g')" = "$$(awk -F'\t' '$$3 == "flop"' $(2) | wc -l)" || \
+	{ echo "FAIL scan: the spare flops of $(1) are not those of $(2)"; false; }
+
 # the tile's four chains alone: $(call scan_tile,TILE NETLIST,LOG)
 scan_tile = $(SIMULATE) $(SIM_NETLIST) --top scan_shift_tb $(CHECK_CELLS) $(1) tests/scan_shift_tb.sv \
-	+tile_flops=$$(grep -c '^ *SDFH' $(1)) +top_flops=0 > $(2) 2>&1
+	+tile_flops=$(call scan_flops,$(1)) +top_flops=0 > $(2) 2>&1
 
 # every chain of the top, the tiles' through the tiles and the clamps: $(call scan_top,TILE NETLIST,TOP NETLIST,LOG)
 scan_top = $(SIMULATE) $(SIM_NETLIST) $(call sim_define,TOP_LEVEL) --top scan_shift_tb $(CHECK_CELLS) $(CHECK_RAM_MODEL) \
-	$(1) $(2) tests/scan_shift_tb.sv +tile_flops=$$((8 * $$(grep -c '^ *SDFH' $(1)))) \
-	+top_flops=$$(grep -c '^ *SDFH' $(2)) > $(3) 2>&1
+	$(1) $(2) tests/scan_shift_tb.sv +tile_flops=$$((8 * $(call scan_flops,$(1)))) \
+	+top_flops=$(call scan_flops,$(2)) > $(3) 2>&1
 
 check-scan: check-netlists $(CHECK_CELLS)
 	mkdir -p $(CHECKS)/scan
+	$(call spare_flops,$(CHECK_NETLISTS)/tse_tile.v,$(TILE_RESULTS)/spares.tsv)
+	$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_RESULTS)/spares.tsv)
 	$(call scan_tile,$(CHECK_NETLISTS)/tse_tile.v,$(CHECKS)/scan/tse_tile.log) || (tail -20 $(CHECKS)/scan/tse_tile.log; false)
 	grep '^SCAN PASS' $(CHECKS)/scan/tse_tile.log
 	$(call scan_top,$(CHECK_NETLISTS)/tse_tile.v,$(CHECK_NETLISTS)/tse_top.v,$(CHECKS)/scan/tse_top.log) \

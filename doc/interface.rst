@@ -176,7 +176,7 @@ Every register is 32 bits wide and is accessed only by 32-bit transfers (ahb_hsi
    * - 0x0014
      - IRQ_ENABLE
      - RW
-     - [9:0] one enable per IRQ_STATUS bit
+     - [10:0] one enable per IRQ_STATUS bit ([9:0] before release 2.1)
    * - 0x0018
      - TS_FIRST
      - RO
@@ -306,6 +306,11 @@ Each bit is set by its event and cleared by writing 1 to it. An event in the sam
    * - 9
      - TX_RESET
      - the clk_tx domain was reset
+   * - 10
+     - KS_COMPLETE
+     - KS_COMPLETE rose: the keystream's tlast was accepted and stored (from release 2.1)
+
+KS_COMPLETE (bit 10) lets firmware write START without polling STATUS. It is set at the hclk rising edge that accepts a keystream word with sts_tlast high and stores it (sts_tvalid and sts_tready high, the stream not being dropped and the buffer not full), which is exactly the edge at which STATUS.KS_COMPLETE goes from 0 to 1, so a read sees both together. A keystream that overflows the buffer is discarded up to and including its tlast, so it sets STS_OVERFLOW but neither KS_COMPLETE nor bit 10. A read of IRQ_STATUS returns the register as it stands in the read's data phase: an event at the edge that ends the address phase reads as 1, and an event at the edge that ends the data phase reads as 0 and is there for the next read. A clearing write whose data phase ends at the edge of an event leaves the bit set, as for every bit. hresetn clears bit 10 and its enable, and tx_resetn leaves both, although it empties the buffer and clears STATUS.KS_COMPLETE. Releases 1.0 to 2.0 have bits 0 to 9 only, and bit 10 of both registers reads 0 there.
 
 Starting a packet
 -----------------

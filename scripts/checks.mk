@@ -35,21 +35,28 @@ checks: bench check-start-reset check-scan check-isolation check-flat-timing che
 checks-bad: bench-bad check-start-reset-bad check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
 	check-upf-bad check-pins-bad power-breakdown-bad
 
-# Both levels to GDS with their hand-off, the sign-off of each level, the
-# project's own checks and their bad inputs, and the flow's checks. Each
-# failure is noted and the rest still run. The sign-off runs stand on lines
-# of their own, since make -n runs every line that calls make.
-# RECORD=--record writes the sign-off runs' figures to runs/signoff.csv in
-# place of comparing them with it.
+# Both levels to GDS with their hand-off, the spare-cell ECO on the top, the
+# sign-off of each level and of the ECO top, the project's own checks on the
+# base and on the ECO top with their bad inputs, the tile's glitch power, and
+# the flow's checks. Each failure is noted and the rest still run. The
+# sign-off runs stand on lines of their own, since make -n runs every line
+# that calls make. RECORD=--record writes the sign-off runs' figures to
+# runs/signoff.csv in place of comparing them with it.
 signoff:
 	$(MAKE) handoff
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
+	$(MAKE) eco-top-spares || echo "the spare-cell ECO of release 2.1" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_tile.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_tile" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_top.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top" >> $(CHECKS)/signoff.failed
+	signoff run signoff/tse_top_eco.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top_eco" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks || echo "the project's checks" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks-bad || echo "the project's checks on bad inputs" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k eco-checks || echo "the project's checks on the ECO top" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k eco-bench-bad || echo "the interrupt's bad cases on the ECO top" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k check-glitch check-glitch-bad || echo "the tile's glitch power" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k ci-flow || echo "the flow's checks" >> $(CHECKS)/signoff.failed
+	$(MAKE) handoff-eco || echo "the hand-off of the ECO top" >> $(CHECKS)/signoff.failed
 	test ! -s $(CHECKS)/signoff.failed || (echo "failed:"; cat $(CHECKS)/signoff.failed; false)
 
 # netlists and parasitics
@@ -82,11 +89,13 @@ $(CHECKS)/cells/asap7_%.v:
 
 # The spare flops are in no chain, so the chains must hold every other flop.
 # scan_flops counts those in a netlist, and spare_flops checks that the
-# netlist's spare flops are those of the level's spare table:
-# $(call scan_flops,NETLIST), $(call spare_flops,NETLIST,TABLE)
+# netlist's spare flops are those of the level's spare table and that those
+# in use, outside the chains, are exactly the ones that a change's mapping
+# names (SPARE_FLOPS_USED at the top, none in the base):
+# $(call scan_flops,NETLIST), $(call spare_flops,NETLIST,TABLE,MAPPING)
 scan_flops = $$(grep '^ *SDFH' $(1) | grep -vc ' spare_g')
-spare_flops = test "$$(grep '^ *SDFH' $(1) | grep -c ' spare_g')" = "$$(awk -F'\t' '$$3 == "flop"' $(2) | wc -l)" || \
-	{ echo "FAIL scan: the spare flops of $(1) are not those of $(2)"; false; }
+spare_flops = python3 scripts/spare_flops.py $(1) $(2) $(if $(3),--used $(3))
+SPARE_FLOPS_USED ?=
 
 # the tile's four chains alone: $(call scan_tile,TILE NETLIST,LOG)
 scan_tile = $(SIMULATE) $(SIM_NETLIST) --top scan_shift_tb $(CHECK_CELLS) $(1) tests/scan_shift_tb.sv \
@@ -100,15 +109,20 @@ scan_top = $(SIMULATE) $(SIM_NETLIST) $(call sim_define,TOP_LEVEL) --top scan_sh
 check-scan: check-netlists $(CHECK_CELLS)
 	mkdir -p $(CHECKS)/scan
 	$(call spare_flops,$(CHECK_NETLISTS)/tse_tile.v,$(TILE_RESULTS)/spares.tsv)
-	$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_RESULTS)/spares.tsv)
+	$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_RESULTS)/spares.tsv,$(SPARE_FLOPS_USED))
 	$(call scan_tile,$(CHECK_NETLISTS)/tse_tile.v,$(CHECKS)/scan/tse_tile.log) || (tail -20 $(CHECKS)/scan/tse_tile.log; false)
 	grep '^SCAN PASS' $(CHECKS)/scan/tse_tile.log
 	$(call scan_top,$(CHECK_NETLISTS)/tse_tile.v,$(CHECK_NETLISTS)/tse_top.v,$(CHECKS)/scan/tse_top.log) \
 		|| (tail -40 $(CHECKS)/scan/tse_top.log; false)
 	grep '^SCAN PASS' $(CHECKS)/scan/tse_top.log
 
-# a broken tile chain and a supply request that follows the shifted flops must fail
+# a broken tile chain, a supply request that follows the shifted flops and a
+# spare flop in use that no change names must fail
 check-scan-bad: check-netlists $(CHECK_CELLS)
+	mkdir -p $(CHECKS)/bad/scan
+	sed -f tests/cases/spare_flop_used.sed $(CHECK_NETLISTS)/tse_top.v > $(CHECKS)/bad/scan/spare_used.v
+	! $(call spare_flops,$(CHECKS)/bad/scan/spare_used.v,$(TOP_RESULTS)/spares.tsv,) > $(CHECKS)/bad/scan/spare_used.log
+	grep '^FAIL scan: spare flops in use' $(CHECKS)/bad/scan/spare_used.log
 	$(call export_netlist,tse_tile,$(TILE_CHECK_ODB),$(CHECKS)/bad/scan,tests/cases/scan_broken_chain.tcl)
 	! $(call scan_tile,$(CHECKS)/bad/scan/tse_tile.v,$(CHECKS)/bad/scan/tile_run.log)
 	grep '^SCAN FAIL' $(CHECKS)/bad/scan/tile_run.log

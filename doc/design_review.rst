@@ -198,3 +198,140 @@ The term stage of the tile and the chain enables in the START command were worke
      - The plan gives the RTL's 128 flops and fanout of 84 and the new stage 3.
      - plan (Tile and FIR, Power (release 2.0))
 
+
+Release 2.1
+-----------
+
+The findings F1 to F5 come from the review of release 2.0 after its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The power targets of release 2.0 stood in the README only: no sign-off goal or project check held them.
+     - medium
+     - Goals of at most 6.62 mW on tse_tile's and 67.4 mW on tse_top's power_mw, and a bound of 86.5 mW on the workload in check-power.
+     - sign-off goals of tse_tile, tse_top and tse_top_eco; make check-power, and check-power-bad with a workload whose toggle counts are ten times over (730.7 mW, fails)
+   * - F2
+     - The saving of release 2.0 was measured with zero-delay activity only, while its term logic feeds the carry-save tree directly.
+     - medium
+     - make check-glitch replays each routed tile with its extracted delays at TT over the workload's window and reports the glitch power by unit.
+     - make check-glitch and check-glitch-bad (run record Glitch power of the tile)
+   * - F3
+     - The UPF said that an ECO named tile_clamp_open.
+     - low
+     - The comment says that the top's last layout stage names it.
+     - constraints/tse_top.upf
+   * - F4
+     - Neither level had spare cells, so a change after tape-out could only rewire the logic that is there.
+     - medium
+     - Spare groups in both levels (plan, Spare cells (release 2.1)).
+     - sign-off of tse_tile and tse_top with the spares, the ECO of release 2.1
+   * - F5
+     - Review row P4 rested on an assertion alone: no run wrote a changed coefficient to an enabled chain with chips in its window.
+     - low
+     - test=drain writes a new OFFSET and changed coefficients in an abort's drain with chips in the windows and checks the DAC lanes, the tile outputs and the next packet against the model.
+     - test=chains+drain in make bench and in the sign-off's bench, bad cases drain_dac_not_cleared and drain_write_lost in make bench-bad
+
+The change (IRQ_STATUS bit 10) and the spare plan were then worked through with concrete cases, before the ECO was made, by a reviewer who had no part in either, on the patched RTL, a directed bench of the reviewer's own in the four-state simulator, the placed spares and the base top's database, with timing at FF and SS on placement parasitics and equivalence proofs of a hand mapping. The ECO was routed and signed off only afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The bench did not yet know bit 10 (IRQ_ENABLE read back 0x7FF, events "none"), and the ECO's make file named a bad-case target and a mapper that did not exist yet.
+     - high
+     - The patched bench (eco/03_bench.patch) knows 11 bits and adds test=ks_irq and bench-bad-irq, and eco/spare_map.py was delivered.
+     - make eco-bench (13 runs and four bad cases), the sign-off's bench of tse_top_eco
+   * - R2
+     - hresetn in mid-keystream: the buffer takes the words sent after the reset as a new keystream, and its tlast sets KS_COMPLETE and bit 10. The interface specification said that the rest is discarded after either reset.
+     - medium
+     - The specification now says that the source must drop a stream packet cut by hresetn, as the bench's sources do, and that words sent after it start a new packet. The behaviour predates the change and a metal-only ECO cannot alter it.
+     - interface specification (Resets, IRQ_STATUS); no bench run sends the rest of a keystream after hresetn
+   * - R3
+     - A tlast stored in the few cycles between tx_resetn and the buffer's clear sets bit 10 for a keystream that is then discarded.
+     - low
+     - The specification says so, and that TX_RESET follows.
+     - interface specification (IRQ_STATUS); test=ks_irq checks a keystream cut by tx_resetn and dropped to its tlast
+   * - R4
+     - An event at the edge of its clearing write, with a clear of another bit and an IRQ_ENABLE write at that edge, reads at the edges of the address and data phase, and overflow, behave as specified.
+     - none
+     - none
+     - test=ks_irq
+   * - R5
+     - A base net that equals the keystream buffer's store on random patterns need not be it: a mapping that took such a net was refuted by the equivalence checker deep into a sequence.
+     - medium
+     - The mapper proves every point that its edits reach and feeds each counterexample back, and the edited netlist is proved equal to the patched synthesis.
+     - make eco-map (spare_check.py), the sign-off's equiv check of tse_top_eco
+   * - R6
+     - Hold at FF from ahb_hwdata[10] into the new status flop was 8.8 ps with the raw input tapped, near the flow's 6 ps margin.
+     - medium
+     - The routed ECO was timed in every mode at SS and FF.
+     - make eco-paths (hold through the edits 13.3 ps at FF), the sign-off's slack check of tse_top_eco
+   * - R7
+     - Rewiring a pin rewrites M1 and V1 too, and some touched nets have M6 and M7 wires in the base.
+     - medium
+     - The ECO reroutes each touched net whole on M2 to M7, and [frozen] keeps only V7, M8, V8 and M9 with the base layers.
+     - the sign-off's frozen check of tse_top_eco
+   * - R8
+     - The register file's spare flops hang on ungated hclk leaves about 2 ps later than irq_status[9]. The ECO must not touch a clock pin or net, nor use a spare clock gate, nor give an hclk register a flop on the gated packet clock.
+     - low
+     - The mapper takes only flops of the register's own clock, the ECO edits no clock pin, and [frozen] keeps clock_tree.
+     - the sign-off's frozen check (clock_tree) and clocks check of tse_top_eco
+   * - R9
+     - In a first build the strip's groups hung their flops 125 to 258 um from their leaves, and slews reached 149 ps at SS. The plan was stale.
+     - medium
+     - A group gets flops only where a leaf buffer lies within 20 um, and the plan was brought up to date.
+     - the sign-off's clocks check of tse_top, plan (Spare cells (release 2.1))
+   * - R10
+     - check-scan failed on the spare flops, and leaving out spares by name would also pass a spare flop that a change puts to use.
+     - medium
+     - The spare flops in use must be exactly those that the change's mapping names (none in the base).
+     - make check-scan at both tops, check-scan-bad with a spare flop put to use (spare_flop_used)
+   * - R11
+     - The two new registers are not scanned and come up unknown in scan tests, so irq and ahb_hrdata[10] must be masked in scan compares.
+     - low
+     - Stated in the integration notes. No pattern generation was run.
+     - integration notes (Scan)
+   * - R12
+     - Both new flops clear one hclk edge into hresetn through their D logic.
+     - none
+     - none
+     - test=ks_irq, the reset check
+   * - R13
+     - The patched synthesis uses AO32, AND2, AO21 and AND5, which have no spares, and the kit has no MUX2.
+     - low
+     - The mapper maps the cones onto the spare kinds alone. The plan keeps the AO22 from selecting a clock, a reset or test_mode.
+     - plan (Spare cells (release 2.1))
+   * - R14
+     - The top's spares lie in the north strip only, 90 um or more from the DAC rows and clamps.
+     - low
+     - Accepted: the band and channels have no room that timing can spare.
+     - plan (Spare cells (release 2.1))
+   * - R15
+     - Spare power.
+     - none
+     - none
+     - make power-breakdown (0.244 mW in the tiles, 0.028 mW at the top)
+   * - R16
+     - The specification did not say that KS_WORDS must still match the packet's length.
+     - low
+     - Added.
+     - interface specification (IRQ_STATUS)
+   * - R17
+     - Unused spares do not disturb equivalence.
+     - none
+     - none
+     - the sign-off's equiv and rtl checks of tse_tile and tse_top

@@ -310,7 +310,7 @@ Each bit is set by its event and cleared by writing 1 to it. An event in the sam
      - KS_COMPLETE
      - KS_COMPLETE rose: the keystream's tlast was accepted and stored (from release 2.1)
 
-KS_COMPLETE (bit 10) lets firmware write START without polling STATUS. It is set at the hclk rising edge that accepts a keystream word with sts_tlast high and stores it (sts_tvalid and sts_tready high, the stream not being dropped and the buffer not full), which is exactly the edge at which STATUS.KS_COMPLETE goes from 0 to 1, so a read sees both together. A keystream that overflows the buffer is discarded up to and including its tlast, so it sets STS_OVERFLOW but neither KS_COMPLETE nor bit 10. A read of IRQ_STATUS returns the register as it stands in the read's data phase: an event at the edge that ends the address phase reads as 1, and an event at the edge that ends the data phase reads as 0 and is there for the next read. A clearing write whose data phase ends at the edge of an event leaves the bit set, as for every bit. hresetn clears bit 10 and its enable, and tx_resetn leaves both, although it empties the buffer and clears STATUS.KS_COMPLETE. Releases 1.0 to 2.0 have bits 0 to 9 only, and bit 10 of both registers reads 0 there.
+KS_COMPLETE (bit 10) lets firmware write START without polling STATUS.KS_COMPLETE, although KS_WORDS must still equal the packet's length for the START to be accepted. It is set at the hclk rising edge that accepts a keystream word with sts_tlast high and stores it (sts_tvalid and sts_tready high, the stream not being dropped and the buffer not full), which is exactly the edge at which STATUS.KS_COMPLETE goes from 0 to 1, so a read sees both together. A keystream that overflows the buffer is discarded up to and including its tlast, so it sets STS_OVERFLOW but neither KS_COMPLETE nor bit 10. A read of IRQ_STATUS returns the register as it stands in the read's data phase: an event at the edge that ends the address phase reads as 1, and an event at the edge that ends the data phase reads as 0 and is there for the next read. A clearing write whose data phase ends at the edge of an event leaves the bit set, as for every bit. hresetn clears bit 10 and its enable, and tx_resetn leaves both, although it empties the buffer and clears STATUS.KS_COMPLETE. A tlast that is stored in the cycles between the assertion of tx_resetn and the buffer's clear, up to three hclk cycles, sets bit 10 for a keystream that is then discarded, and TX_RESET follows it, so firmware takes the two together as no keystream. The keystream source must drop the rest of a keystream that hresetn cuts, as an AXI4-Stream master on the same reset does, because the buffer takes words sent after hresetn as a new keystream and a tlast among them sets bit 10. Releases 1.0 to 2.0 have bits 0 to 9 only, and bit 10 of both registers reads 0 there.
 
 Starting a packet
 -----------------
@@ -434,7 +434,7 @@ Both clocks must run during either reset. Each domain sees the other's reset thr
 - The packet is aborted. Every DAC lane reads zero from at most 8 clk_tx cycles after the reset is asserted until the next packet's samples, and DONE is not set for it. Events that happen while hresetn is asserted are lost.
 - mac_tready and sts_tready are low while either domain is in reset, as seen in the hclk domain, and no AHB queued write enters the queue then. They fall in the first cycle of hresetn, but only 2 or 3 hclk cycles after tx_resetn is asserted. Words accepted in that window belong to the aborted packet and are lost with it. TX_UP and the tready outputs rise 2 or 3 hclk cycles after the clk_tx domain leaves reset.
 - tx_resetn clears BUSY, KS_WORDS, KS_COMPLETE, TILES_READY and COEF_VALID, and sets TX_RESET. The power controller starts in DOWN with pwr_tx_req low, waits for pwr_tx_good to fall and then rests in OFF. It powers up again only on a new PWR write, and the offsets and coefficients must then be written again.
-- If a stream packet was being taken when either reset came, the rest of that packet is discarded after the reset, up to and including its tlast, before a new packet is taken. This in-packet state of each stream is kept through tx_resetn and cleared only by hresetn.
+- If a stream packet was being taken when tx_resetn came, the rest of that packet is discarded after the reset, up to and including its tlast, before a new packet is taken. hresetn clears this in-packet state of each stream, so a stream packet cut by hresetn must be dropped by its source, which shares hresetn. Words that it sends after hresetn start a new packet (for the keystream, a new keystream, whose tlast sets KS_COMPLETE).
 - hresetn leaves the tiles powered and the power controller in its state, and clears COEF_VALID although the tiles keep their coefficients.
 
 hresetn is released synchronously to hclk, and the slave accepts a transfer in the first cycle after it. The cycle counter is zero in the cycle after the third clk_tx edge at which tx_resetn is sampled high and counts up by one at every edge after that. In test mode the reset synchronizer is bypassed.

@@ -417,3 +417,69 @@ DAC row enables
 ~~~~~~~~~~~~~~~
 
 Each DAC row's clock gate takes dac_clock_enable and its chain's term (packet_chains bit or no open packet), formed from registers of the north strip. In release 1.1 the ECO added that term as a gate ahead of the buffers of each enable, with eight new nets routed beside the finished clock spine, and the spine's first segment gained 2.7 fF. In release 2.0 the term is part of the synthesized enable logic and is placed and routed with the rest of the top, before the spine's wiring is fixed, so the enables take their own tracks like any signal of the band. The DAC registers themselves are put under their pins in the band after global placement (flow/tse_top/global_place.tcl), because global placement had left two of them up to 81 um from their lanes, with their leaf buffer's load and two repair buffers on the port path. In the clean run of release 2.0 the DAC ports have 32.1 ps of setup slack at SS (release 1.0 21.1 ps, release 1.1 15.5 ps), the DAC row's insertion is 204.1 to 211.1 ps against its 220 ps budget, and the DAC row gates' enables have at least the 41.1 ps of the top's worst internal path, which now ends at u_sequencer.count_last (release 1.1: 37.9 ps at a gate enable).
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 puts spare cells into the base layers of both levels, so that a late change to a taped-out respin can be made by changing wires and vias only. A spare group holds the common functions of the synthesized logic in their smallest drive that timing repair also uses (x1, BUFx2), in LVT, and two flops of the kind that every functional register uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+   * - inverter
+     - INVx1
+     - 2
+   * - buffer
+     - BUFx2
+     - 1
+   * - NAND, NOR
+     - NAND2x1, NOR2x1
+     - 2 each
+   * - AND-OR-invert, OR-AND-invert
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+   * - XOR, XNOR
+     - XOR2x1, XNOR2x1
+     - 1 each
+   * - multiplexer
+     - AO22x1 (the kit has no MUX2; with a spare inverter on the select it is one)
+     - 1
+   * - flop
+     - SDFHx1, the scan flop that every register of the design is, with its reset in the D logic as the RTL writes it
+     - 2
+   * - clock gate
+     - ICGx1, in every fourth group
+     - 0 or 1
+
+Each group has its own TIELOx1, whose net ties every input of the group low, and every output is left open. A spare flop's clock pin is on a leaf net of the tree of its group's clock that leads back to the clock port through buffers and inverters alone, the leaf whose buffer is nearest, so that it stands on an ungated branch and a change can use it without touching the tree. The six groups along the top's strip take the nearest leaf of any clock, gated ones too, except the DAC rows' clocks, whose insertion is budgeted. A group whose nearest leaf buffer is more than 20 um away has no flops, because the long clock wire would spoil the slew at the leaf's registers (127 ps against the limit of 60 ps at TT in a first build). Five of the top's six strip groups are such, so the top has 22 spare flops, all in the middle of the strip. A spare flop's D, SE and SI are tied low, so it is in no scan chain, and a register that a change builds from it is not scanned (the change's faults are then covered by no pattern, which the change's record must say). The spare clock gate's clock input is tied low as well, because a gate with no load on its output would only add clock power, so using it means joining it to a clock net.
+
+The groups are placed after the clock tree and its repair, at the end of that stage (flow/spares.tcl), in free sites that the script finds by reading every row's occupied intervals from the database, nearest to a target point for each group. They are fixed (FIRM) and don't-touch, and their tie nets are don't-touch, so that repair, resizing, buffering and detailed placement in later stages leave them alone, and fill goes in around them when routing ends. The stage writes spares.tsv beside the layout's results, with each spare's place, clock net and tie net, which a change reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - targets
+     - cells
+     - share of the level's cells
+     - area (um2)
+   * - tse_tile
+     - 8
+     - two beside the window and phase select, two beside the coefficient write registers, one in each quarter of the lanes
+     - 138
+     - 0.58% of 23,821
+     - 18.84
+   * - tse_top
+     - 16
+     - four at the register file (hclk), two each at the sequencer and the power controller (clk_tx) and at the command queue (one of each clock), six along the north strip
+     - 266
+     - 1.21% of its own 22,042
+     - 34.03
+
+The top's spares stay in the north strip, because the south band and the channels hold the DAC registers and the clamps, whose timing needs the room. Late changes are expected in the register file, the sequencer, the power controller and the queue at the top, and in the tile beside the phase select and the coefficient writes, so those places get groups of their own. Every level keeps spares of every kind within one group's reach of those places.
+
+A change is mapped onto the spares by the ECO stage (run record Spare-cell ECO of release 2.1). The stage finds the change's cones by comparing the routed base with the patched RTL's synthesis and maps them onto the spare kinds alone. Each gate then takes the nearest free spare of its kind within 50 um, and where none is left within that radius it is rebuilt from NAND2 and inverter spares that all lie within it. Failing both, it takes the nearest spare of its kind at any distance, and, with its kind used up, NAND2 and inverters at any distance. A flop takes only a spare flop on a leaf of its own clock. The record of each change says which of these it needed, and the mix above is corrected for later releases where it fell short. The AO22 stands for a multiplexer in data logic only. It can glitch when its select changes, so it is not used to select a clock, a reset or test_mode.

@@ -97,6 +97,14 @@ Runs
      - the resets run with other random traffic and reset choices
      - R4
      -
+   * - test=drain
+     - From release 2.1, in the entry test=chains+drain. hresetn cuts a packet with every chain enabled and chains 0 and 1 at delay 31, and the first writes after the reset reach the tiles while chips are still in their windows: a new OFFSET0 with three coefficients and four changed coefficients of chain 1. The DAC lanes must stay zero through the drain, COEF_VALID and the OFFSET read-back must follow the writes, and the next packet must match the model with the new coefficients, chain 1's changes showing in it. In ``make bench`` the tile probe (tb/tse_tile_probe.sv) also compares all eight tile outputs in every cycle with a model of the tile at its ports, which places each write at the tile's offset and lets the terms see it one cycle after the chip window.
+     - F5, P4
+     - bad cases drain_dac_not_cleared and drain_write_lost
+   * - test=ks_irq
+     - Release 2.1's patched bench only, in the entry test=ahb+ks_irq. IRQ_STATUS bit 10 and STATUS.KS_COMPLETE read with the address phase at the tlast's edge and at the edge before, irq low in the tlast's cycle and high in the next, irq with only bit 10 enabled and low with every other enable or none, W1C of the other bits and of bit 10, a clearing write at the tlast's edge (the bit stays) and an edge later (it clears), no bit for an overflowing keystream or for a keystream cut by tx_resetn and dropped to its tlast, tx_resetn keeping both bits and hresetn clearing both, each followed by an access in the first cycle after the reset, and bits 31:11 reading zero. The other runs accept KS_COMPLETE only after a tlast taken since the last event check.
+     - R1, R3, R4, R12
+     - bad cases ks_irq_never_set, ks_irq_clear_wins, ks_irq_enable_ignored and ks_irq_kept_by_hresetn in make bench-bad-irq
    * - test=chains
      - From release 1.1 (see Chain enables). CHAINS reset value and field, writes refused directly behind START and while BUSY, each chain out alone, chains 0, 2, 5 and 7 out, every chain out with both streams used, chain 2 reloaded while out. Chain 0 out in a packet cut by hresetn and in a packet in which the rail is lost and restored, then back in. CHAINS after hresetn (0xFF) and tx_resetn (kept).
      - E1, E6
@@ -137,7 +145,7 @@ Three bad cases in tests/cases are sed edits of the RTL, which ``make bench-bad`
      - the broadcast registers of a chain that is out follow the chips
      - fails on chain 0 in the packet after each case above, with ``chains, chain 0 back in after the abort: dac0 has 13 mismatching cycles`` and ``chains, chain 0 back in after the restored rail: dac0 has 18 mismatching cycles``, nonzero from TS_FIRST+3. Seeds 1 to 4 fail in both places.
 
-The sign-off's configuration of the top (designs/tse_top.json) has twelve runs, the most that it takes. From release 1.1 it drops test=resets,seed=2 and adds test=chains, while ``make bench`` still runs all thirteen.
+The sign-off's configuration of the top (designs/tse_top.json) has twelve runs, the most that it takes. From release 1.1 it drops test=resets,seed=2 and adds test=chains, while ``make bench`` still runs all thirteen. From release 2.1 an entry can name several tests joined by +, each starting from a fresh reset of both domains, so test=drain shares the entry test=chains+drain and the patched bench's test=ks_irq the entry test=ahb+ks_irq.
 
 Reset across a START's crossing
 -------------------------------
@@ -171,7 +179,9 @@ Not covered
 - The tile clock enable (R2) is internal. Assertions in the design cover it around every tile write, and the probe also covers its closing. A tile clock held open for longer changes no port, because the tile's chip window is empty between packets and every sample it computes is zero. The sign-off draws its mutants in RTL without assertions and runs the bench without the probe, so its mutant check cannot see such a clock (see Mutants).
 - Timing, power and the physical findings (R3, R7, R10, R11) are covered by sign-off and the project's own scripts.
 - hresetn asserted within about 0.6 ns after a START push (case E2 of the design review, section Release 1.1) is outside the bench, which changes hresetn only at a falling edge of hclk. ``make check-start-reset`` covers it (see above).
-- No bench run writes a changed coefficient to an enabled chain while chips are in its window, which only an abort's drain allows (case P4 of the design review). An assertion in tse_top holds that such a write comes only with the DAC rows cleared.
+- test=drain (from release 2.1) writes changed coefficients to enabled chains with chips in their windows, in an abort's drain. The assertion in tse_top that such a write comes only with the DAC clear watches dac_clear_all and not each clamp's own clear, so it cannot see a clamp that misses the clear; only the bench's check of the DAC lanes does (bad case drain_dac_not_cleared). The tile outputs are compared with the tile model in ``make bench`` only, since the sign-off's bench may not reach inside the design. The one cycle by which a write reaches the terms later than in release 1.1 shows at a tile output only with some seeds (6 of seeds 1 to 8, seed 1 among them).
+- The two registers of IRQ_STATUS bit 10 and IRQ_ENABLE bit 10 in release 2.1's ECO top are spare flops outside the scan chains, so no scan pattern tests them.
+- No run sends the rest of a keystream after hresetn, which the interface specification now leaves to the source (case R2 of the design review).
 
 Mutants
 -------

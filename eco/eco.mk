@@ -1,6 +1,6 @@
 include tools/eco.mk
 
-.PHONY: eco-source eco-synth eco-map eco-map-bad eco-top-spares eco-views eco-ready eco-checks eco-checks-bad eco-bench \
+.PHONY: eco-source eco-synth eco-map eco-map-bad eco-top-spares eco-paths eco-views eco-ready eco-checks eco-checks-bad eco-bench \
 	eco-bench-bad eco-equivalence handoff-eco handoff-eco-views picture-eco
 
 ECO := build/eco
@@ -226,3 +226,20 @@ handoff-eco-views:
 picture-eco: eco-top-spares
 	mkdir -p build/flow doc/images
 	$(call picture,tse_top_eco,$(KS_IRQ)/6_final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_FINAL)/tse_tile.lef,960)
+
+# slack of the changed outputs before and after the ECO, and of the paths
+# through its edits, in every mode at SS and FF
+ECO_PATHS = CHECK_LIBS="$(CHECK_LIBS) $(tse_top_MACRO_LIBS)" CHECK_FAST_LIBS="$(CHECK_FAST_LIBS) $(tse_top_MACRO_FAST_LIBS)" \
+	ECO_CONSTRAINTS=$(ECO)/constraints $(LAYOUT_TOOL) -no_splash -exit eco/eco_paths.tcl
+
+eco-paths: eco-ready
+	mkdir -p $(ECO)/paths
+	CHECK_ODB=$(TOP_FINAL)/6_final.odb CHECK_SPEF=$(TOP_FINAL)/6_final.spef ECO_EDITS= $(ECO_PATHS) \
+		> $(ECO)/paths/base.log 2>&1 || (tail -20 $(ECO)/paths/base.log; false)
+	CHECK_ODB=$(KS_IRQ)/6_final.odb CHECK_SPEF=$(KS_IRQ)/6_final.spef ECO_EDITS=$(ECO_MAP)/edits.tsv $(ECO_PATHS) \
+		> $(ECO)/paths/eco.log 2>&1 || (tail -20 $(ECO)/paths/eco.log; false)
+	grep -h '^func \|^tiles_off \|^shift ' $(ECO)/paths/base.log > $(ECO)/paths/base.txt
+	grep -h '^func \|^tiles_off \|^shift ' $(ECO)/paths/eco.log > $(ECO)/paths/eco.txt
+	test $$(wc -l < $(ECO)/paths/base.txt) -eq 12 -a $$(wc -l < $(ECO)/paths/eco.txt) -eq 24
+	! grep -h ' -[0-9.]* ps ' $(ECO)/paths/base.txt $(ECO)/paths/eco.txt
+	cat $(ECO)/paths/eco.txt

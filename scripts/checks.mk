@@ -54,6 +54,7 @@ signoff:
 	$(MAKE) -k checks-bad || echo "the project's checks on bad inputs" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k eco-checks || echo "the project's checks on the ECO top" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k eco-bench-bad || echo "the interrupt's bad cases on the ECO top" >> $(CHECKS)/signoff.failed
+	$(MAKE) eco-paths || echo "the ECO's paths" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k check-glitch check-glitch-bad || echo "the tile's glitch power" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k ci-flow || echo "the flow's checks" >> $(CHECKS)/signoff.failed
 	$(MAKE) handoff-eco || echo "the hand-off of the ECO top" >> $(CHECKS)/signoff.failed

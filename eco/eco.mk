@@ -144,11 +144,11 @@ eco-ready:
 		done; \
 	done; exit $$status
 
-eco-checks: eco-ready
+eco-checks: $(ECO)/patched eco-ready
 	@echo "make -C $(ECO_SOURCE) checks"
 	@$(ECO_MAKE) -k checks
 
-eco-checks-bad: eco-ready
+eco-checks-bad: $(ECO)/patched eco-ready
 	@echo "make -C $(ECO_SOURCE) checks-bad bench-bad-irq"
 	@$(ECO_MAKE) -k checks-bad bench-bad-irq
 
@@ -162,7 +162,7 @@ eco-bench-bad: $(ECO)/patched
 	@$(ECO_MAKE) bench-bad-irq
 
 # the equivalence check alone, which CI runs on the ECO top
-eco-equivalence: eco-ready
+eco-equivalence: $(ECO)/patched eco-ready
 	@echo "make -C $(ECO_SOURCE) check-equivalence"
 	@$(ECO_MAKE) check-equivalence
 

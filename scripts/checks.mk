@@ -306,14 +306,20 @@ check-vt-bad:
 # equivalence of the last netlists with the RTL
 
 # The top is proved from its reset with the tile as a black box, compared at its pins.
+# After a spare-cell change the checker gets a copy of the top's netlist in
+# which each spare flop in use carries its register's name.
+EQUIVALENCE_TOP := $(if $(SPARE_FLOPS_USED),$(CHECKS)/equivalence_named/tse_top.v,$(CHECK_NETLISTS)/tse_top.v)
+
 check-equivalence: check-netlists
+	$(if $(SPARE_FLOPS_USED),mkdir -p $(dir $(EQUIVALENCE_TOP)); \
+		$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_RESULTS)/spares.tsv,$(SPARE_FLOPS_USED)) --named $(EQUIVALENCE_TOP))
 	status=0; \
 	CHECK_LIBS="$(call corner_libs,SS)" CHECK_CLOCKS=clk_tx CHECK_SYNTH_STAGES=build/tse_tile/synth/stages \
 		$(call check_equivalence,tse_tile,$(CHECK_NETLISTS)/tse_tile.v,$(CHECKS)/equivalence/tse_tile,$(TILE_SOURCES)) \
 		|| status=1; \
 	CHECK_LIBS="$(call corner_libs,SS) $(RAM_LIB)" CHECK_CLOCKS="clk_tx hclk" CHECK_RESETS="hresetn tx_resetn" \
 		CHECK_BLACKBOXES=tse_tile CHECK_SYNTH_STAGES=build/tse_top/synth/stages \
-		$(call check_equivalence,tse_top,$(CHECK_NETLISTS)/tse_top.v,$(CHECKS)/equivalence/tse_top,$(TOP_SOURCES)) \
+		$(call check_equivalence,tse_top,$(EQUIVALENCE_TOP),$(CHECKS)/equivalence/tse_top,$(TOP_SOURCES)) \
 		|| status=1; \
 	exit $$status
 

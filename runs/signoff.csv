@@ -6,18 +6,18 @@ tse_tile,bench_idle_end_ns,24725
 tse_tile,bench_idle_start_ns,16664
 tse_tile,bench_latency_cycles,6
 tse_tile,bench_samples_per_cycle,16
-tse_tile,cell_area_um2,3636.91
+tse_tile,cell_area_um2,3655.95
 tse_tile,core_area_um2,5454.09
 tse_tile,die_area_um2,5777.88
 tse_tile,excepted_endpoints,0
 tse_tile,exceptions,1
-tse_tile,hold_slack_ns,0.008572
+tse_tile,hold_slack_ns,0.008902
 tse_tile,period_ns,0.667735
-tse_tile,power_mw,5.54542
-tse_tile,setup_slack_ns,0.037705
+tse_tile,power_mw,5.57024
+tse_tile,setup_slack_ns,0.035404
 tse_tile,synth_cells,21730
 tse_tile,timed_endpoints,25575
-tse_tile,wire_length_um,114184
+tse_tile,wire_length_um,114370
 tse_top,bench_burst_end_ns,38744
 tse_top,bench_burst_start_ns,13850
 tse_top,bench_cycles,58023
@@ -25,16 +25,36 @@ tse_top,bench_idle_end_ns,24725
 tse_top,bench_idle_start_ns,16664
 tse_top,bench_latency_cycles,6
 tse_top,bench_samples_per_cycle,16
-tse_top,cell_area_um2,3107.9
+tse_top,cell_area_um2,3120.63
 tse_top,core_area_um2,86052.3
 tse_top,die_area_um2,89499.3
 tse_top,excepted_endpoints,8434
 tse_top,exceptions,21
-tse_top,hold_slack_ns,0.000967
+tse_top,hold_slack_ns,0.003091
 tse_top,max_delays_ns,12.5855
 tse_top,period_ns,0.667735
-tse_top,power_mw,61.3435
-tse_top,setup_slack_ns,0.032109
-tse_top,synth_cells,15551
+tse_top,power_mw,61.553
+tse_top,setup_slack_ns,0.033187
+tse_top,synth_cells,15540
 tse_top,timed_endpoints,35305
-tse_top,wire_length_um,168554
+tse_top,wire_length_um,167700
+tse_top_eco,bench_burst_end_ns,38744
+tse_top_eco,bench_burst_start_ns,13850
+tse_top_eco,bench_cycles,58023
+tse_top_eco,bench_idle_end_ns,24725
+tse_top_eco,bench_idle_start_ns,16664
+tse_top_eco,bench_latency_cycles,6
+tse_top_eco,bench_samples_per_cycle,16
+tse_top_eco,cell_area_um2,3120.63
+tse_top_eco,core_area_um2,86052.3
+tse_top_eco,die_area_um2,89499.3
+tse_top_eco,excepted_endpoints,8434
+tse_top_eco,exceptions,21
+tse_top_eco,hold_slack_ns,0.003091
+tse_top_eco,max_delays_ns,12.5855
+tse_top_eco,period_ns,0.667735
+tse_top_eco,power_mw,61.5533
+tse_top_eco,setup_slack_ns,0.033187
+tse_top_eco,synth_cells,15525
+tse_top_eco,timed_endpoints,35311
+tse_top_eco,wire_length_um,168395

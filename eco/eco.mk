@@ -131,8 +131,9 @@ eco-views: $(KS_IRQ_VIEWS)
 
 # project checks on the ECO top
 
-# The checks read what the copy and the ECO stage have left and start no
-# stage, so they stop when that is missing or older than what it was made from.
+# The checks read what the copy and the ECO stage have left, the ECO top's
+# views too, and start no stage of the copy, so they stop when that is
+# missing or older than what it was made from.
 eco-ready:
 	@test -f $(ECO)/patched || { echo "FAIL ECO: no patched copy in $(ECO_SOURCE)"; false; }
 	@status=0; for file in $(ECO_NETLIST) $(KS_IRQ_FINAL); do \
@@ -144,11 +145,11 @@ eco-ready:
 		done; \
 	done; exit $$status
 
-eco-checks: $(ECO)/patched eco-ready
+eco-checks: $(ECO)/patched eco-ready $(KS_IRQ_VIEWS)
 	@echo "make -C $(ECO_SOURCE) checks"
 	@$(ECO_MAKE) -k checks
 
-eco-checks-bad: $(ECO)/patched eco-ready
+eco-checks-bad: $(ECO)/patched eco-ready $(KS_IRQ_VIEWS)
 	@echo "make -C $(ECO_SOURCE) checks-bad bench-bad-irq"
 	@$(ECO_MAKE) -k checks-bad bench-bad-irq
 
@@ -225,7 +226,7 @@ handoff-eco-views:
 # picture of the ECO top, drawn from its DEF
 picture-eco: eco-top-spares
 	mkdir -p build/flow doc/images
-	$(call picture,tse_top_eco,$(KS_IRQ)/6_final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_FINAL)/tse_tile.lef,960)
+	$(call picture,tse_top_ks_irq,$(KS_IRQ)/6_final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_FINAL)/tse_tile.lef,960)
 
 # slack of the changed outputs before and after the ECO, and of the paths
 # through its edits, in every mode at SS and FF

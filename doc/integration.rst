@@ -3,7 +3,76 @@ Augershell-TSE integration notes
 
 tse_top is delivered as one hard block of 668.304 x 133.92 um. The eight FIR tiles (tse_tile, u_tile0 to u_tile7) and the four keystream SRAMs (u_sts_ram0 to u_sts_ram3) are placed inside it and are not seen by the chip. The block takes three supplies: VDD_AO for the always-on logic and the SRAMs, VDD_TX for the tiles, which the PMIC switches off between ranging sessions, and a VSS common to both. Every signal pin is on M5 on the north or the south edge, and the supply pins are M9 straps over the whole block. The ports, registers, power sequence and resets are specified in the interface specification, and the floorplan, clocks and power grid are derived in the plan.
 
-The figures below come from the clean run of release 2.0 (``make signoff`` on a fresh clone of commit f95496b, recorded in the run record Clean run of release 2.0), which gave SIGNOFF PASS at both levels and passed every project check. The outline, the placements and every pin position are those of the final layouts of both levels. Each table names the check that gave its figures.
+The figures below come from the clean run of release 2.0 (``make signoff`` on a fresh clone of commit f95496b, recorded in the run record Clean run of release 2.0), which gave SIGNOFF PASS at both levels and passed every project check, except those of the next section, which come from the clean run of release 2.1. The outline, the placements and every pin position are those of the final layouts of both levels, and release 2.1 keeps them. Each table names the check that gave its figures.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is the base of release 2.0's RTL with spare cells in both levels, and on it the top's ECO that adds IRQ_STATUS bit 10 (KS_COMPLETE), with IRQ_ENABLE bit 10, as a metal-only change. The block delivered is the ECO top. Its outline, ports, pins and pin order, supplies, bumps, timing modes, port budgets and exceptions are those of release 2.0.
+
+Firmware can enable bit 10 to learn that the keystream buffer has become complete (interface specification, IRQ_STATUS). Bits 31:11 of both registers read 0, as bits 31:10 did.
+
+The spare cells stay in the base layers of every later respin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - tse_tile (8 groups), each tile
+     - tse_top (16 groups)
+     - used by the ECO of release 2.1
+   * - INVx1
+     - 16
+     - 32
+     - 8
+   * - BUFx2
+     - 8
+     - 16
+     - 0
+   * - NAND2x1, NOR2x1
+     - 16 each
+     - 32 each
+     - 5 and 9
+   * - AOI21x1, OAI21x1
+     - 8 each
+     - 16 each
+     - 4 and 5
+   * - AOI22x1, OAI22x1
+     - 8 each
+     - 16 each
+     - 0 and 2
+   * - XOR2x1, XNOR2x1
+     - 8 each
+     - 16 each
+     - 0
+   * - AO22x1
+     - 8
+     - 16
+     - 1
+   * - SDFHx1 (on a clock leaf, D, SE and SI tied low)
+     - 16
+     - 22
+     - 2, on hclk
+   * - ICGx1 (clock tied low)
+     - 2
+     - 4
+     - 0
+   * - TIELOx1 (one a group)
+     - 8
+     - 16
+     - their nets lose the pins that the ECO frees
+   * - all
+     - 138 (18.84 um2)
+     - 266 (34.03 um2)
+     - 36
+
+The ECO changes only wires and vias on M1 to M7 with the vias V1 to V6 between them. Every cell and its place, the fill, the clock tree, the pins and the layers V7, M8, V8 and M9 are those of the base, which the sign-off's frozen check holds against the base's final layout. A respin of release 2.1 therefore takes new masks for M1 to M7 and V1 to V6 only.
+
+The two new registers are spare flops outside the scan chains. They capture in every shift cycle and come up unknown in scan tests, so irq and ahb_hrdata[10] must be masked in the scan compares, and the new logic (36 cells) is tested by no pattern. The scan chains and their lengths are those of release 2.0.
+
+The workload's standard-cell power with the spares is 75.641 mW at TT (release 2.0: 75.322 mW), and with the glitch power of the eight tiles, measured with their extracted delays (run record Glitch power of the tile), 77.761 mW, against the target of 86.5 mW. The spares take 0.244 mW in the tiles and 0.028 mW at the top, most of it in the spare flops' clock pins.
+
+``make handoff-eco`` writes the top's hand-off from the ECO top into build/handoff/tse_top_eco, and ``make handoff`` the tile's (and the base top's) into build/handoff. The tile of release 2.1 is that of the base, with its spares.
 
 Changes in release 2.0
 ----------------------

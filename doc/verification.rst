@@ -241,6 +241,8 @@ Release 1.1's ECO top had a draw of its own on the patched RTL, which caught 28 
      - bit 2 of tile_hold ignored where it is tested for zero, so that a tile clock stays open after a write
      - survives in the sign-off, caught by the probe of ``make bench`` (bad case tile_clock_held_open)
 
+Release 2.1 draws on release 2.0's RTL at both levels and on the patched RTL at the ECO top. In its clean run the tile caught 30 of 30 and 19 of 20 with 95 surviving, and the top and the ECO top each 28 of 30 and 20 of 20 with 6 and 24 surviving, the same mutants as above. The patched bench's test=ks_irq has four bad cases of its own (``make bench-bad-irq`` in the patched copy).
+
 Mutant 6 changes no port either. A disabled chain's tile takes only zero chips and is not clocked through the packet, so its outputs are zero, and a DAC row that is clocked only loads that zero again. The fault costs power alone, which the probe sees as the row's clock gate opening in a packet that leaves the chain out.
 
 ``make bench-bad`` keeps this case: it applies the mutant from tests/cases to a copy of the RTL, builds the bench with the probe and requires test=idle to fail on the probe's message. It runs in ``make checks-bad`` and in CI.

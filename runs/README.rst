@@ -528,5 +528,105 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      -
      -
      -
+   * - release 2.1 base, first build with spares
+     - tile and top
+     - sign-off, tile PASS; top FAIL on clocks (spare flops on far leaves, 127 ps slew at TT), levels and record
+     - 37.9, 34.9
+     - 0
+     - 9.2, 3.5
+     - 0
+     - 0
+     - 3,655.6 and 3,187.5 cells
+     - ``spare_cells_2.1.rst``
+   * - release 2.1 base, spare flops only on leaves within 20 um
+     - tile and top
+     - sign-off, tile PASS; top every check but levels and record (tile not yet judged, new cell area)
+     - 37.9, 34.9
+     - 0
+     - 9.2, 3.5
+     - 0
+     - 0
+     - 3,655.9 and 3,187.5 cells
+     - ``spare_cells_2.1.rst``
+   * - release 2.1 base, clamp enable kept through the repair after the tree
+     - tile and top
+     - GDS and views, check-upf PASS (FAIL before: sample clamps behind a cloned enable), make checks and check-glitch PASS
+     - 28.9, 36.0 (flow)
+     - 0
+     - 9.1, 3.1 (flow)
+     - 0
+     - 0
+     -
+     - ``spare_cells_2.1.rst``
+   * - release 2.1 ECO, router held to M2 to M5
+     - top
+     - ECO stage, FAIL (306 router violations, untouched nets rerouted)
+     -
+     -
+     -
+     -
+     - 306
+     -
+     - ``eco_2.1.rst``
+   * - release 2.1 ECO, the top's layers
+     - top
+     - ECO stage to GDS, sign-off every check but record (no row yet); the project's equivalence check undecided until the spare flops in use carry their registers' names
+     - 33.2
+     - 0
+     - 3.1
+     -
+     - 0
+     - 86 nets rerouted, no cell changed
+     - ``eco_2.1.rst``
+   * - clean run of 0b9ebbb, make signoff with RECORD
+     - tile and top
+     - stopped during tse_top's sign-off, since the ECO top's equivalence check would have ended undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clean_run_2.1.rst``
+   * - CI of 7be4057
+     - tile, top and ECO top
+     - CI, PASS (7 passed, 0 failed, 28.1 minutes, beside a clean run)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - clean run of 7be4057, make signoff with RECORD
+     - tile, top and ECO top
+     - sign-off, PASS at all three; exit 2 on check-vt-bad and check-pins on the ECO top
+     - 35.4, 33.2, 33.2
+     - 0
+     - 8.9, 3.1, 3.1
+     - 0
+     - 0
+     - 3,655.9, 3,120.6 and 3,120.6 cells
+     - ``clean_run_2.1.rst``
+   * - release 2.1, --release from 2a56a79 on that build
+     - tile, top and ECO top
+     - sign-off, PASS at all three, record compared (the top run again after a first run beside the tile's failed levels and record)
+     - 35.4, 33.2, 33.2
+     - 0
+     - 8.9, 3.1, 3.1
+     - 0
+     - 0
+     - 3,655.9, 3,120.6 and 3,120.6 cells
+     - ``release_2.1.rst``
+   * - clean run of release 2.1, make signoff at 9fb7b66
+     - tile, top and ECO top
+     - sign-off, tile and top PASS with the record compared; the rest running when this row was written
+     - 35.4, 33.2, 33.2
+     - 0
+     - 8.9, 3.1, 3.1
+     - 0
+     - 0
+     - 3,655.9, 3,120.6 and 3,120.6 cells
+     - ``clean_run_2.1.rst``
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, and in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0, and in ``clean_run_2.1_signoff.txt``, ``clean_run_2.1_checks.txt`` and ``release_2.1.txt`` for those of release 2.1. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.

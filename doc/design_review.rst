@@ -217,7 +217,7 @@ The findings F1 to F5 come from the review of release 2.0 after its release.
      - The power targets of release 2.0 stood in the README only: no sign-off goal or project check held them.
      - medium
      - Goals of at most 6.62 mW on tse_tile's and 67.4 mW on tse_top's power_mw, and a bound of 86.5 mW on the workload in check-power.
-     - sign-off goals of tse_tile, tse_top and tse_top_eco; make check-power, and check-power-bad with a workload whose toggle counts are ten times over (730.7 mW, fails)
+     - sign-off goals of tse_tile, tse_top and tse_top_eco; make check-power, and check-power-bad with a workload whose toggle counts are ten times over (732.7 mW in the clean run of release 2.1, fails)
    * - F2
      - The saving of release 2.0 was measured with zero-delay activity only, while its term logic feeds the carry-save tree directly.
      - medium

@@ -620,7 +620,7 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - ``release_2.1.rst``
    * - clean run of release 2.1, make signoff at 9fb7b66
      - tile, top and ECO top
-     - sign-off, tile and top PASS with the record compared; the rest running when this row was written
+     - sign-off, PASS at all three with the record compared, every project check and bad input, exit 0 in 99.2 minutes
      - 35.4, 33.2, 33.2
      - 0
      - 8.9, 3.1, 3.1
@@ -628,5 +628,15 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 3,655.9, 3,120.6 and 3,120.6 cells
      - ``clean_run_2.1.rst``
+   * - CI of 9fb7b66
+     - tile, top and ECO top
+     - CI, PASS (7 passed, 0 failed, 30.3 minutes, beside the clean run of release 2.1)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0, and in ``clean_run_2.1_signoff.txt``, ``clean_run_2.1_checks.txt`` and ``release_2.1.txt`` for those of release 2.1. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.

@@ -1,7 +1,7 @@
 Clean run of release 2.1
 ========================
 
-``make signoff THREADS=8`` was run once as one command on a fresh clone of commit 9fb7b66, with build/ an empty folder. It built both levels from the RTL to GDS with their spares, views and hand-off, made the patched copy and its synthesis, mapped the change onto the spares with its proof and applied the ECO to the base top, ran the sign-off command on tse_tile, tse_top and tse_top_eco with the record compared, the project's checks and their bad inputs on the base, the project's checks on the ECO top in the patched copy, the interrupt's bad cases, the ECO's path report, the glitch check with its bad inputs and the flow's checks, and wrote the ECO top's hand-off. It was still running its project checks when this record was first written, after SIGNOFF PASS on tse_tile (28 passed) and tse_top (30 passed) with the record compared; its end is given in the next version of this record.
+``make signoff THREADS=8`` was run once as one command on a fresh clone of commit 9fb7b66, with build/ an empty folder. It built both levels from the RTL to GDS with their spares, views and hand-off, made the patched copy and its synthesis, mapped the change onto the spares with its proof and applied the ECO to the base top, ran the sign-off command on tse_tile, tse_top and tse_top_eco with the record compared, the project's checks and their bad inputs on the base, the project's checks on the ECO top in the patched copy, the interrupt's bad cases, the ECO's path report, the glitch check with its bad inputs and the flow's checks, and wrote the ECO top's hand-off. It ended with exit 0 after 5,953 s (99.2 minutes):
 
 .. list-table::
    :header-rows: 1
@@ -9,27 +9,35 @@ Clean run of release 2.1
    * - phase
      - ended at (minutes from the start)
    * - tile, synthesis to views
-     - 1.1
+     - 1.3
    * - top, synthesis to views, and the hand-off of both levels
-     - 2.5
+     - 2.7
    * - patched copy, its synthesis, the spare mapping and its proof, the ECO to GDS
-     - 3.8
+     - 4.0
    * - sign-off of tse_tile
-     - 14
+     - 14.1
    * - sign-off of tse_top
-     - 37
+     - 38.6
    * - sign-off of tse_top_eco
-     - 61
+     - 64.8
+   * - project checks on the base, and their bad inputs
+     - about 80
+   * - project checks on the ECO top, the interrupt's bad cases, the ECO's paths
+     - 92.0
+   * - glitch check and its bad inputs
+     - 96.9
+   * - the flow's checks and the ECO top's hand-off
+     - 99.2
 
 The three verdict lines:
 
 .. code-block:: text
 
-   SIGNOFF PASS tse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF PASS tse_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS tse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tse_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The record check compared every figure with ``signoff.csv``, which the run before it had written (see below). Every check line of the three sign-offs, with the mutant survivors, is in ``clean_run_2.1_signoff.txt``, and the project checks' result lines in ``clean_run_2.1_checks.txt``. The sign-off phases' ends are the start plus each run's longest check (606, 1,404 and 1,433 s), since the log carries no clock.
+The record check compared every figure with ``signoff.csv``, which the run before it had written (see below). Every check line of the three sign-offs, with the mutant survivors, is in ``clean_run_2.1_signoff.txt``, and the project checks' result lines in ``clean_run_2.1_checks.txt``. The phases' ends are the times of the files that each phase writes last, since the log carries no clock.
 
 Figures
 -------

@@ -69,7 +69,16 @@ The mapping table (build/eco/map/mapping.tsv) gives each gate's function, spare,
    checker: Verdict: EQUIVALENT (exit 0)
    PASS
 
-With one connection of the table spoiled (``make eco-map-bad``) it fails: simulation, miter and checker each find the difference, the checker with NOT-EQUIVALENT. That run took 14 minutes and is not part of ``make signoff``.
+With one connection of the table spoiled (``make eco-map-bad``, run on the build of the clean run of release 2.1 after that run, 20 minutes, and not part of ``make signoff``) it fails as it must:
+
+.. code-block:: text
+
+   simulation: every compare point equals the patched netlist in 4096 patterns
+   FAIL miter (status 1): differ at reg:u_ahb_regs.irq_status[10]$_SDFF_PP0_, 4261 registers paired by name
+   FAIL checker (exit 2): Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget
+   FAIL
+
+The random patterns alone did not show this spoil, so the self-check rests on the miter and the checker, and an undecided checker fails it.
 
 Layout
 ------

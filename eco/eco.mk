@@ -131,10 +131,10 @@ eco-views: $(KS_IRQ_VIEWS)
 
 # project checks on the ECO top
 
-# The checks read what the copy and the ECO stage have left, the ECO top's
-# views too, and start no stage of the copy, so they stop when that is
-# missing or older than what it was made from.
-eco-ready:
+# The checks read the copy, brought up to date first, and what the ECO stage
+# has left, and start no stage of the copy, so they stop when that is missing
+# or older than what it was made from.
+eco-ready: $(ECO)/patched
 	@test -f $(ECO)/patched || { echo "FAIL ECO: no patched copy in $(ECO_SOURCE)"; false; }
 	@status=0; for file in $(ECO_NETLIST) $(KS_IRQ_FINAL); do \
 		test -s $$file || { echo "FAIL ECO: $$file is missing or empty"; status=1; }; \
@@ -145,11 +145,11 @@ eco-ready:
 		done; \
 	done; exit $$status
 
-eco-checks: $(ECO)/patched eco-ready $(KS_IRQ_VIEWS)
+eco-checks: eco-ready $(KS_IRQ_VIEWS)
 	@echo "make -C $(ECO_SOURCE) checks"
 	@$(ECO_MAKE) -k checks
 
-eco-checks-bad: $(ECO)/patched eco-ready $(KS_IRQ_VIEWS)
+eco-checks-bad: eco-ready $(KS_IRQ_VIEWS)
 	@echo "make -C $(ECO_SOURCE) checks-bad bench-bad-irq"
 	@$(ECO_MAKE) -k checks-bad bench-bad-irq
 
@@ -163,7 +163,7 @@ eco-bench-bad: $(ECO)/patched
 	@$(ECO_MAKE) bench-bad-irq
 
 # the equivalence check alone, which CI runs on the ECO top
-eco-equivalence: $(ECO)/patched eco-ready
+eco-equivalence: eco-ready
 	@echo "make -C $(ECO_SOURCE) check-equivalence"
 	@$(ECO_MAKE) check-equivalence
 

@@ -558,6 +558,16 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      -
      - ``spare_cells_2.1.rst``
+   * - make checks and check-glitch on the base with spares, twice
+     - tile and top
+     - checks, FAIL: first check-upf (sample clamps behind a cloned enable) and check-glitch (130 spare cells without a unit), then check-scan (spare flops counted); each mended, then PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spare_cells_2.1.rst``
    * - release 2.1 ECO, router held to M2 to M5
      - top
      - ECO stage, FAIL (306 router violations, untouched nets rerouted)
@@ -631,6 +641,26 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
    * - CI of 9fb7b66
      - tile, top and ECO top
      - CI, PASS (7 passed, 0 failed, 30.3 minutes, beside the clean run of release 2.1)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - make eco-map-bad on the build of the clean run of release 2.1
+     - top
+     - the ECO's self-check on a spoiled edit table, FAIL as required (miter; checker undecided), 20 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco_2.1.rst``
+   * - CI of 534ec75
+     - tile, top and ECO top
+     - CI, PASS (7 passed, 0 failed, 28.1 minutes)
      -
      -
      -

@@ -15,7 +15,7 @@ Release 2.1 is commit 9fb7b66. It puts spare cells into the base layers of both 
 - The tiles' glitch power, measured by replaying each routed tile with its extracted delays at TT, is 2.120 mW, so the workload with glitches is 77.761 mW against the target of 86.5 mW ([runs/glitch_power.rst](runs/glitch_power.rst), review F2).
 - test=drain writes changed coefficients into enabled chains with chips in their windows, in an abort's drain, and checks the DAC lanes, the tile outputs and the next packet against the model (review P4 and F5).
 
-Its layouts, hand-off views and figures come from the clean run of release 2.1, `make signoff THREADS=8` on a fresh clone of commit 9fb7b66 with an empty build folder, which built both levels, wrote the hand-off, applied the ECO, ran the sign-off on tse_tile, tse_top and tse_top_eco with the record compared, every project check on the base and on the ECO top with their bad inputs, the glitch check and the flow's checks, and wrote the ECO top's hand-off, and ended with exit 0 in 99.2 minutes ([runs/clean_run_2.1.rst](runs/clean_run_2.1.rst)). The commits after 9fb7b66 add only records and documents. The figures of runs/signoff.csv were recorded by an earlier clean run of 7be4057 (commit 2a56a79), which gave the same layouts and SIGNOFF PASS on all three configurations and failed two project checks that 9fb7b66 mends. The release runs were made on that earlier run's build from 2a56a79, whose files that the sign-off reads are those of 9fb7b66 ([runs/release_2.1.rst](runs/release_2.1.rst)):
+Its layouts, hand-off views and figures come from the clean run of release 2.1, `make signoff THREADS=8` on a fresh clone of commit 9fb7b66 with an empty build folder, which built both levels, wrote the hand-off, applied the ECO, ran the sign-off on tse_tile, tse_top and tse_top_eco with the record compared, every project check on the base and on the ECO top with their bad inputs, the glitch check and the flow's checks, and wrote the ECO top's hand-off, and ended with exit 0 in 99.2 minutes ([runs/clean_run_2.1.rst](runs/clean_run_2.1.rst)). The commits after 9fb7b66 add records and documents, and 534ec75 makes the patched copy a prerequisite of the ECO checks' shared gate, eco-ready, which changes no layout or figure (CI passed on it). The figures of runs/signoff.csv were recorded by an earlier clean run of 7be4057 (commit 2a56a79), which gave the same layouts and SIGNOFF PASS on all three configurations and failed two project checks that 9fb7b66 mends. The release runs were made on that earlier run's build from 2a56a79, whose files that the sign-off reads are those of 9fb7b66 ([runs/release_2.1.rst](runs/release_2.1.rst)):
 
 ```
 signoff run signoff/tse_tile.toml --release      SIGNOFF PASS tse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

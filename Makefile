@@ -294,6 +294,3 @@ include scripts/glitch.mk
 include ci.mk
 include tb/bench.mk
 include tests/start_reset.mk
-
-# release 2.1, a metal-only ECO on the base top's spare cells
-include eco/eco.mk

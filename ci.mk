@@ -2,9 +2,9 @@
 
 CI_OUT := build/signoff-ci
 CI_JOBS ?= 8
-CI_STEPS := ci-signoff-top ci-signoff-tile ci-signoff-eco ci-bench ci-flow check-equivalence ci-eco
+CI_STEPS := ci-signoff-top ci-signoff-tile ci-bench ci-flow check-equivalence
 
-.PHONY: ci ci-signoff-top ci-signoff-tile ci-signoff-eco ci-bench ci-eco
+.PHONY: ci ci-signoff-top ci-signoff-tile ci-bench
 
 # every step runs, and the summary line counts them
 ci:
@@ -26,17 +26,6 @@ ci-signoff-top:
 ci-signoff-tile:
 	signoff run signoff/tse_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tse_tile -j $(CI_JOBS)
 
-# the ECO top's sources, bench, mutants and coverage, which need the patched copy and no layout
-ci-signoff-eco: eco-source
-	signoff run signoff/tse_top_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tse_top_eco -j $(CI_JOBS)
-
 # the bench with the tile clock gate probe, which the sign-off's bench leaves
 # out, the reset sweep across a START's crossing, and their bad cases
 ci-bench: bench bench-bad check-start-reset check-start-reset-bad
-
-# the patched bench with its bad cases, the spare-cell ECO on the base top
-# that ci-flow builds, and its equivalence with the patched RTL
-ci-eco:
-	$(MAKE) eco-bench
-	$(MAKE) eco-top-spares
-	$(MAKE) eco-equivalence

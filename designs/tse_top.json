@@ -69,7 +69,7 @@
       "+test=offsets",
       "+test=packets",
       "+test=streams",
-      "+test=ahb",
+      "+test=ahb+ks_irq",
       "+test=resets",
       "+test=sweep",
       "+test=power",

@@ -19,6 +19,7 @@ module tse_ahb_regs import tse_pkg::*; (
   input  logic tiles_off,
   input  logic [10:0] key_words,
   input  logic key_complete,
+  input  logic key_complete_event,
   input  logic packet_done_event,
   input  logic refused_event,
   input  logic mac_underrun_event,
@@ -406,7 +407,7 @@ module tse_ahb_regs import tse_pkg::*; (
     end
   end
 
-  assign irq_events = {tx_down && !tx_down_last, power_lost_event, power_timeout_event, power_off_event, power_ready_event, key_overflow_event, mac_length_event, mac_underrun_event, refused_event, packet_done_event};
+  assign irq_events = {key_complete_event, tx_down && !tx_down_last, power_lost_event, power_timeout_event, power_off_event, power_ready_event, key_overflow_event, mac_length_event, mac_underrun_event, refused_event, packet_done_event};
   assign irq_clear = write_access && selected == REG_IRQ_STATUS ? ahb_hwdata[IRQ_BITS-1:0] : '0;
 
   always_ff @(posedge hclk) begin

@@ -23,7 +23,7 @@ package tse_pkg;
   localparam logic [31:0] CHIP_ID = 32'h5453_4501;
   localparam int CODE_BITS = 254;
   localparam int DELAY_BITS = 5;
-  localparam int IRQ_BITS = 10;
+  localparam int IRQ_BITS = 11;
   localparam int QUEUE_DEPTH = 8;
   localparam int MAC_FIFO_DEPTH = 8;
   localparam int KEY_FIFO_DEPTH = 4;

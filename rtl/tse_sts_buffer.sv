@@ -10,6 +10,7 @@ module tse_sts_buffer import tse_pkg::*; (
   input  logic [2:0] sts_segments,
   output logic [10:0] words,
   output logic complete,
+  output logic complete_event,
   output logic overflow,
   output logic clock_enable,
   output logic [KEY_RAMS-1:0] ram_enable,
@@ -57,6 +58,7 @@ module tse_sts_buffer import tse_pkg::*; (
   assign store = accept && !dropping && words != 11'(KEY_WORDS_MAX);
   assign overrun = accept && !dropping && words == 11'(KEY_WORDS_MAX);
   assign overflow = overrun;
+  assign complete_event = store && sts_tlast;
 
   always_ff @(posedge clk) begin
     if (!hresetn) begin

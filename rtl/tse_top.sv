@@ -83,6 +83,7 @@ module tse_top import tse_pkg::*; (
   logic tiles_off_level;
   logic [10:0] key_words;
   logic key_complete;
+  logic key_complete_event;
   logic key_overflow_event;
   logic sts_clock_enable;
   logic sts_clk;
@@ -210,6 +211,7 @@ module tse_top import tse_pkg::*; (
     .tiles_off(tiles_off_level),
     .key_words(key_words),
     .key_complete(key_complete),
+    .key_complete_event(key_complete_event),
     .packet_done_event(packet_done_event),
     .refused_event(refused_event),
     .mac_underrun_event(mac_underrun_event),
@@ -268,6 +270,7 @@ module tse_top import tse_pkg::*; (
     .sts_segments(sts_segments),
     .words(key_words),
     .complete(key_complete),
+    .complete_event(key_complete_event),
     .overflow(key_overflow_event),
     .clock_enable(sts_clock_enable),
     .ram_enable(ram_enable),

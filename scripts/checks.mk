@@ -35,9 +35,8 @@ checks: bench check-start-reset check-scan check-isolation check-flat-timing che
 checks-bad: bench-bad check-start-reset-bad check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
 	check-upf-bad check-pins-bad power-breakdown-bad
 
-# Both levels to GDS with their hand-off, the spare-cell ECO on the top, the
-# sign-off of each level and of the ECO top, the project's own checks on the
-# base and on the ECO top with their bad inputs, the tile's glitch power, and
+# Both levels to GDS with their hand-off, the sign-off of each level, the
+# project's own checks with their bad inputs, the tile's glitch power, and
 # the flow's checks. Each failure is noted and the rest still run. The
 # sign-off runs stand on lines of their own, since make -n runs every line
 # that calls make. RECORD=--record writes the sign-off runs' figures to
@@ -46,18 +45,12 @@ signoff:
 	$(MAKE) handoff
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/signoff.failed
-	$(MAKE) eco-top-spares || echo "the spare-cell ECO of release 2.1" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_tile.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_tile" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_top.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top" >> $(CHECKS)/signoff.failed
-	signoff run signoff/tse_top_eco.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top_eco" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks || echo "the project's checks" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks-bad || echo "the project's checks on bad inputs" >> $(CHECKS)/signoff.failed
-	$(MAKE) -k eco-checks || echo "the project's checks on the ECO top" >> $(CHECKS)/signoff.failed
-	$(MAKE) -k eco-bench-bad || echo "the interrupt's bad cases on the ECO top" >> $(CHECKS)/signoff.failed
-	$(MAKE) eco-paths || echo "the ECO's paths" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k check-glitch check-glitch-bad || echo "the tile's glitch power" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k ci-flow || echo "the flow's checks" >> $(CHECKS)/signoff.failed
-	$(MAKE) handoff-eco || echo "the hand-off of the ECO top" >> $(CHECKS)/signoff.failed
 	test ! -s $(CHECKS)/signoff.failed || (echo "failed:"; cat $(CHECKS)/signoff.failed; false)
 
 # netlists and parasitics
@@ -90,13 +83,10 @@ $(CHECKS)/cells/asap7_%.v:
 
 # The spare flops are in no chain, so the chains must hold every other flop.
 # scan_flops counts those in a netlist, and spare_flops checks that the
-# netlist's spare flops are those of the level's spare table and that those
-# in use, outside the chains, are exactly the ones that a change's mapping
-# names (SPARE_FLOPS_USED at the top, none in the base):
-# $(call scan_flops,NETLIST), $(call spare_flops,NETLIST,TABLE,MAPPING)
+# netlist's spare flops are those of the level's spare table and that none
+# is in use: $(call scan_flops,NETLIST), $(call spare_flops,NETLIST,TABLE)
 scan_flops = $$(grep '^ *SDFH' $(1) | grep -vc ' spare_g')
-spare_flops = python3 scripts/spare_flops.py $(1) $(2) $(if $(3),--used $(3))
-SPARE_FLOPS_USED ?=
+spare_flops = python3 scripts/spare_flops.py $(1) $(2)
 
 # the tile's four chains alone: $(call scan_tile,TILE NETLIST,LOG)
 scan_tile = $(SIMULATE) $(SIM_NETLIST) --top scan_shift_tb $(CHECK_CELLS) $(1) tests/scan_shift_tb.sv \
@@ -110,7 +100,7 @@ scan_top = $(SIMULATE) $(SIM_NETLIST) $(call sim_define,TOP_LEVEL) --top scan_sh
 check-scan: check-netlists $(CHECK_CELLS)
 	mkdir -p $(CHECKS)/scan
 	$(call spare_flops,$(CHECK_NETLISTS)/tse_tile.v,$(TILE_RESULTS)/spares.tsv)
-	$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_RESULTS)/spares.tsv,$(SPARE_FLOPS_USED))
+	$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_RESULTS)/spares.tsv)
 	$(call scan_tile,$(CHECK_NETLISTS)/tse_tile.v,$(CHECKS)/scan/tse_tile.log) || (tail -20 $(CHECKS)/scan/tse_tile.log; false)
 	grep '^SCAN PASS' $(CHECKS)/scan/tse_tile.log
 	$(call scan_top,$(CHECK_NETLISTS)/tse_tile.v,$(CHECK_NETLISTS)/tse_top.v,$(CHECKS)/scan/tse_top.log) \
@@ -118,11 +108,11 @@ check-scan: check-netlists $(CHECK_CELLS)
 	grep '^SCAN PASS' $(CHECKS)/scan/tse_top.log
 
 # a broken tile chain, a supply request that follows the shifted flops and a
-# spare flop in use that no change names must fail
+# spare flop in use must fail
 check-scan-bad: check-netlists $(CHECK_CELLS)
 	mkdir -p $(CHECKS)/bad/scan
 	sed -f tests/cases/spare_flop_used.sed $(CHECK_NETLISTS)/tse_top.v > $(CHECKS)/bad/scan/spare_used.v
-	! $(call spare_flops,$(CHECKS)/bad/scan/spare_used.v,$(TOP_RESULTS)/spares.tsv,) > $(CHECKS)/bad/scan/spare_used.log
+	! $(call spare_flops,$(CHECKS)/bad/scan/spare_used.v,$(TOP_RESULTS)/spares.tsv) > $(CHECKS)/bad/scan/spare_used.log
 	grep '^FAIL scan: spare flops in use' $(CHECKS)/bad/scan/spare_used.log
 	$(call export_netlist,tse_tile,$(TILE_CHECK_ODB),$(CHECKS)/bad/scan,tests/cases/scan_broken_chain.tcl)
 	! $(call scan_tile,$(CHECKS)/bad/scan/tse_tile.v,$(CHECKS)/bad/scan/tile_run.log)
@@ -306,20 +296,14 @@ check-vt-bad:
 # equivalence of the last netlists with the RTL
 
 # The top is proved from its reset with the tile as a black box, compared at its pins.
-# After a spare-cell change the checker gets a copy of the top's netlist in
-# which each spare flop in use carries its register's name.
-EQUIVALENCE_TOP := $(if $(SPARE_FLOPS_USED),$(CHECKS)/equivalence_named/tse_top.v,$(CHECK_NETLISTS)/tse_top.v)
-
 check-equivalence: check-netlists
-	$(if $(SPARE_FLOPS_USED),mkdir -p $(dir $(EQUIVALENCE_TOP)); \
-		$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_RESULTS)/spares.tsv,$(SPARE_FLOPS_USED)) --named $(EQUIVALENCE_TOP))
 	status=0; \
 	CHECK_LIBS="$(call corner_libs,SS)" CHECK_CLOCKS=clk_tx CHECK_SYNTH_STAGES=build/tse_tile/synth/stages \
 		$(call check_equivalence,tse_tile,$(CHECK_NETLISTS)/tse_tile.v,$(CHECKS)/equivalence/tse_tile,$(TILE_SOURCES)) \
 		|| status=1; \
 	CHECK_LIBS="$(call corner_libs,SS) $(RAM_LIB)" CHECK_CLOCKS="clk_tx hclk" CHECK_RESETS="hresetn tx_resetn" \
 		CHECK_BLACKBOXES=tse_tile CHECK_SYNTH_STAGES=build/tse_top/synth/stages \
-		$(call check_equivalence,tse_top,$(EQUIVALENCE_TOP),$(CHECKS)/equivalence/tse_top,$(TOP_SOURCES)) \
+		$(call check_equivalence,tse_top,$(CHECK_NETLISTS)/tse_top.v,$(CHECKS)/equivalence/tse_top,$(TOP_SOURCES)) \
 		|| status=1; \
 	exit $$status
 

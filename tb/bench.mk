@@ -14,7 +14,7 @@ BENCH_CELLS := $(firstword $(wildcard tb/models/icg_cell.sv) $(BENCH_DIR)/models
 	$(firstword $(wildcard tb/models/fakeram_256x64.sv) $(BENCH_DIR)/models/fakeram_256x64.sv)
 
 BENCH_RUNS := test=workload test=idle test=preamble test=sts test=offsets test=packets test=streams \
-	test=ahb test=resets test=sweep test=power test=resets,seed=2 test=chains+drain
+	test=ahb+ks_irq test=resets test=sweep test=power test=resets,seed=2 test=chains+drain
 
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tse_tb
 
@@ -76,6 +76,9 @@ endef
 # probe) on a disabled chain's DAC row clocked through the packet. test=drain
 # must fail on DAC rows that the abort's drain leaves uncleared, and (through
 # the tile probe) on a coefficient write lost while chips are in the window.
+# test=ks_irq must fail on the KS_COMPLETE event never set, on the clear
+# winning over a tlast at the same edge, on irq ignoring the enable of bit
+# 10, and on bit 10 kept through hresetn.
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
 
 .PHONY: bench-bad
@@ -86,3 +89,7 @@ bench-bad:
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/chains_dac_row_ignored,chains_dac_row_ignored,tse_top.sv,chains,dac row 0 clock gate: open in cycle [0-9]* in a packet that leaves the chain out)
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/drain_dac_not_cleared,drain_dac_not_cleared,tse_top.sv,drain,DAC lanes after the abort with chains 0 and 1 written: dac[0-9] nonzero in cycle [0-9]*)
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/drain_write_lost,drain_write_lost,tse_tile.sv,drain,tile 1 output has [0-9]* mismatching cycles against the tile model)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/ks_irq_never_set,ks_irq_never_set,tse_sts_buffer.sv,ks_irq,IRQ_STATUS read across the tlast: IRQ_STATUS [0-9a-f]* with its data phase ending at the tlast)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/ks_irq_clear_wins,ks_irq_clear_wins,tse_ahb_regs.sv,ks_irq,clearing write at the tlast: IRQ_STATUS [0-9a-f]* after the write)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/ks_irq_enable_ignored,ks_irq_enable_ignored,tse_ahb_regs.sv,ks_irq,irq high with every enable but KS_COMPLETE)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/ks_irq_kept_by_hresetn,ks_irq_kept_by_hresetn,tse_ahb_regs.sv,ks_irq,read IRQ_STATUS 00000400. IRQ_ENABLE 00000000)

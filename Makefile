@@ -12,14 +12,21 @@ TILE_FLOORPLAN_INPUTS := flow/tse_tile/config.mk flow/floorplan.mk flow/tse_tile
 	flow/tse_tile/pins.tcl flow/tse_tile/pdn.tcl flow/tse_tile/floorplan.tcl \
 	flow/tse_tile/lanes.tcl flow/scan_replace.tcl
 TOP_FLOORPLAN_INPUTS := flow/tse_top/config.mk flow/floorplan.mk flow/tse_top/outline.tcl \
-	flow/tse_top/floorplan.tcl flow/tse_top/macros.tcl flow/tse_top/pins.tcl flow/tse_top/pdn.tcl \
-	flow/scan_replace.tcl
+	flow/tse_top/floorplan.tcl flow/tse_top/macros.tcl flow/tse_top/pins.tcl flow/port_pins.tcl flow/tse_top/pdn.tcl \
+	flow/tse_top/rows.tcl flow/scan_replace.tcl
 TILE_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_tile/global_place.tcl
-TOP_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_top/global_place.tcl flow/tse_top/nets.tcl
+TOP_PLACE_INPUTS := flow/scan_stitch.tcl flow/tse_top/global_place.tcl flow/tse_top/nets.tcl flow/tse_top/rows.tcl
 TILE_CTS_INPUTS := flow/after_tree.tcl flow/spares.tcl flow/spare_targets.tcl flow/tse_tile/spares.tcl constraints/tse_tile.sdc
 TOP_CTS_INPUTS := flow/after_tree.tcl flow/spares.tcl flow/spare_targets.tcl flow/tse_top/spares.tcl flow/tse_top/keep_nets.tcl \
 	flow/tse_top/nets.tcl flow/tse_top/clock_tree.tcl flow/tse_top/clock_balance.tcl \
-	flow/tse_top/clock_report.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
+	flow/tse_top/clock_report.tcl flow/tse_top/rows.tcl constraints/tse_top.sdc constraints/tse_top.scan.sdc
+tse_top_FLOORPLAN_INPUTS := $(TOP_FLOORPLAN_INPUTS)
+tse_top_PLACE_INPUTS := $(TOP_PLACE_INPUTS)
+tse_top_CTS_INPUTS := $(TOP_CTS_INPUTS)
+# the derivative's settings and pins, over those of the 5:1 top
+tse_top_two_row_FLOORPLAN_INPUTS := $(TOP_FLOORPLAN_INPUTS) flow/tse_top_two_row/config.mk flow/tse_top_two_row/pins.tcl
+tse_top_two_row_PLACE_INPUTS := $(TOP_PLACE_INPUTS) flow/tse_top_two_row/config.mk
+tse_top_two_row_CTS_INPUTS := $(TOP_CTS_INPUTS) flow/tse_top_two_row/config.mk
 ECO_INPUTS := flow/eco.tcl
 # the top's tree and ECO also read the flow's scan_en constraints (SCAN_SDC)
 TOP_ECO_INPUTS := $(ECO_INPUTS) constraints/tse_top.scan.sdc flow/tse_top/clamp_net.tcl flow/tse_top/nets.tcl
@@ -27,18 +34,14 @@ TOP_ECO_INPUTS := $(ECO_INPUTS) constraints/tse_top.scan.sdc flow/tse_top/clamp_
 # the tile's hand-off views, which the top is synthesized and laid out with
 TILE_VIEWS := $(TILE_FINAL)/tse_tile.lef $(TILE_FINAL)/tse_tile_slow.lib $(TILE_FINAL)/tse_tile_typical.lib \
 	$(TILE_FINAL)/tse_tile_fast.lib
-TOP_VIEWS := $(TOP_FINAL)/tse_top.lef $(TOP_FINAL)/tse_top_slow.lib $(TOP_FINAL)/tse_top_typical.lib \
-	$(TOP_FINAL)/tse_top_fast.lib
 TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_FINAL)/tse_tile_slow.lib
-tse_top_MACRO_LIBS := $(TOP_MACRO_LIBS)
-tse_top_MACRO_FAST_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_FINAL)/tse_tile_fast.lib
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile eco-tile views-tile \
-	synth-top floorplan-top place-top cts-top route-top final-top eco-top views-top handoff \
+	synth-top handoff \
 	check-floorplan check-floorplan-bad check-flow check-flow-bad exception-report exception-report-bad \
-	ci-flow early clock-report pictures clean-tile clean-top
+	ci-flow early clock-report pictures clean-tile
 
-all: views-tile views-top
+all: views-tile views-top views-two-row
 
 # Each stage depends on a stamp under build/stamps in place of its inputs.
 # The stamp's recipe runs on every call and rewrites the stamp only when the
@@ -124,16 +127,10 @@ $(TILE_VIEWS) &: $(STAMPS)/tse_tile/views
 	$(call views,tse_tile,typical)
 	$(call views,tse_tile,fast)
 
-# top
+# tops: the 5:1 top and its two-row derivative, one flow with each level's
+# settings and the same synthesized netlist
 
 synth-top: build/tse_top/synth/tse_top.v
-floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-place-top: $(TOP_RESULTS)/3_place.odb
-cts-top: $(TOP_RESULTS)/4_cts.odb
-route-top: $(TOP_RESULTS)/5_route.odb
-final-top: $(TOP_RESULTS)/6_final.gds
-eco-top: $(TOP_FINAL)/6_final.gds
-views-top: $(TOP_VIEWS)
 
 # The power controller keeps its borders, so that the clamp enable leaves it
 # on one net, the root that the UPF names, and no gate of the clamps takes
@@ -145,51 +142,79 @@ $(STAMPS)/tse_top/synth: $(TOP_SOURCES) constraints/tse_top.sdc tools/synth.tcl 
 build/tse_top/synth/tse_top.v: $(STAMPS)/tse_top/synth
 	$(call synthesize,tse_top,$(TOP_SOURCES),constraints/tse_top.sdc,tse_tile,$(TOP_MACRO_LIBS),$(TOP_KEPT))
 
-$(STAMPS)/tse_top/1_synth: build/tse_top/synth/tse_top.v constraints/tse_top.sdc $(TILE_VIEWS) FORCE
-	$(call stamp,$(LAYOUT_SETTINGS))
-$(TOP_RESULTS)/1_synth.odb: $(STAMPS)/tse_top/1_synth
-	mkdir -p $(TOP_RESULTS)
-	cp build/tse_top/synth/tse_top.v $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/tse_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call layout,tse_top,do-1_synth)
+TOP_LEVELS := tse_top tse_top_two_row
+tse_top_TARGET := top
+tse_top_two_row_TARGET := two-row
 
-$(STAMPS)/tse_top/floorplan: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(LAYOUT_SETTINGS))
-$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/tse_top/floorplan
-	$(call layout,tse_top,do-floorplan)
+# the flow stages of a top level: $(call top_flow,LEVEL)
+define top_flow
+$(1)_RESULTS := build/$(1)/results/asap7/$(1)/base
+$(1)_FINAL := build/$(1)/results/asap7/$(1)/eco
+$(1)_VIEWS := $$(addprefix build/$(1)/results/asap7/$(1)/eco/,tse_top.lef tse_top_slow.lib tse_top_typical.lib tse_top_fast.lib)
+$(1)_MACRO_LIBS := $$(TOP_MACRO_LIBS)
+$(1)_MACRO_FAST_LIBS := $$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $$(TILE_FINAL)/tse_tile_fast.lib
 
-$(STAMPS)/tse_top/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_INPUTS) FORCE
-	$(call stamp,$(LAYOUT_SETTINGS))
-$(TOP_RESULTS)/3_place.odb: $(STAMPS)/tse_top/place
-	$(call layout,tse_top,do-place)
+floorplan-$$($(1)_TARGET): $$($(1)_RESULTS)/2_floorplan.odb
+place-$$($(1)_TARGET): $$($(1)_RESULTS)/3_place.odb
+cts-$$($(1)_TARGET): $$($(1)_RESULTS)/4_cts.odb
+route-$$($(1)_TARGET): $$($(1)_RESULTS)/5_route.odb
+final-$$($(1)_TARGET): $$($(1)_RESULTS)/6_final.gds
+eco-$$($(1)_TARGET): $$($(1)_FINAL)/6_final.gds
+views-$$($(1)_TARGET): $$($(1)_VIEWS)
+.PHONY: floorplan-$$($(1)_TARGET) place-$$($(1)_TARGET) cts-$$($(1)_TARGET) route-$$($(1)_TARGET) \
+	final-$$($(1)_TARGET) eco-$$($(1)_TARGET) views-$$($(1)_TARGET) clean-$$($(1)_TARGET)
 
-$(STAMPS)/tse_top/cts: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS) FORCE
-	$(call stamp,$(LAYOUT_SETTINGS) $(tse_top_CTS_LIMITS))
-$(TOP_RESULTS)/4_cts.odb: $(STAMPS)/tse_top/cts
-	$(call layout,tse_top,do-cts)
+$$(STAMPS)/$(1)/1_synth: build/tse_top/synth/tse_top.v constraints/tse_top.sdc $$(TILE_VIEWS) FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_RESULTS)/1_synth.odb: $$(STAMPS)/$(1)/1_synth
+	mkdir -p $$($(1)_RESULTS)
+	cp build/tse_top/synth/tse_top.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp constraints/tse_top.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call layout,$(1),do-1_synth)
 
-$(STAMPS)/tse_top/route: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(LAYOUT_SETTINGS))
-$(TOP_RESULTS)/5_route.odb: $(STAMPS)/tse_top/route
-	$(call layout,tse_top,do-route)
+$$(STAMPS)/$(1)/floorplan: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOORPLAN_INPUTS) FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_RESULTS)/2_floorplan.odb: $$(STAMPS)/$(1)/floorplan
+	$$(call layout,$(1),do-floorplan)
+
+$$(STAMPS)/$(1)/place: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_INPUTS) FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_RESULTS)/3_place.odb: $$(STAMPS)/$(1)/place
+	$$(call layout,$(1),do-place)
+
+$$(STAMPS)/$(1)/cts: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_INPUTS) FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS) $$($(1)_CTS_LIMITS))
+$$($(1)_RESULTS)/4_cts.odb: $$(STAMPS)/$(1)/cts
+	$$(call layout,$(1),do-cts)
+
+$$(STAMPS)/$(1)/route: $$($(1)_RESULTS)/4_cts.odb FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_RESULTS)/5_route.odb: $$(STAMPS)/$(1)/route
+	$$(call layout,$(1),do-route)
 
 # the GDS merge takes in the tile's layout
-$(STAMPS)/tse_top/final: $(TOP_RESULTS)/5_route.odb $(TILE_FINAL)/6_final.gds FORCE
-	$(call stamp,$(LAYOUT_SETTINGS))
-$(TOP_RESULTS)/6_final.gds: $(STAMPS)/tse_top/final
-	$(call layout,tse_top,do-finish do-gds)
+$$(STAMPS)/$(1)/final: $$($(1)_RESULTS)/5_route.odb $$(TILE_FINAL)/6_final.gds FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_RESULTS)/6_final.gds: $$(STAMPS)/$(1)/final
+	$$(call layout,$(1),do-finish do-gds)
 
-$(STAMPS)/tse_top/eco: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS) FORCE
-	$(call stamp,$(LAYOUT_SETTINGS))
-$(TOP_FINAL)/6_final.gds: $(STAMPS)/tse_top/eco
-	$(call eco,tse_top)
+$$(STAMPS)/$(1)/eco: $$($(1)_RESULTS)/6_final.gds $$(TOP_ECO_INPUTS) FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_FINAL)/6_final.gds: $$(STAMPS)/$(1)/eco
+	$$(call eco,$(1))
 
-$(STAMPS)/tse_top/views: $(TOP_FINAL)/6_final.gds flow/views.tcl FORCE
-	$(call stamp,$(LAYOUT_SETTINGS))
-$(TOP_VIEWS) &: $(STAMPS)/tse_top/views
-	$(call views,tse_top,slow)
-	$(call views,tse_top,typical)
-	$(call views,tse_top,fast)
+$$(STAMPS)/$(1)/views: $$($(1)_FINAL)/6_final.gds flow/views.tcl FORCE
+	$$(call stamp,$$(LAYOUT_SETTINGS))
+$$($(1)_VIEWS) &: $$(STAMPS)/$(1)/views
+	$$(call views,$(1),slow)
+	$$(call views,$(1),typical)
+	$$(call views,$(1),fast)
+
+clean-$$($(1)_TARGET):
+	rm -rf build/$(1)
+endef
+
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_flow,$(level))))
 
 # the hand-off views of both levels, from their final databases
 include flow/handoff.mk
@@ -244,12 +269,12 @@ early: place-tile place-top
 	signoff run signoff/tse_tile.toml --early $(TILE_RESULTS)/3_place.def -j $(THREADS)
 	signoff run signoff/tse_top.toml --early $(TOP_RESULTS)/3_place.def -j $(THREADS)
 
-# DAC row insertion and the north strip's balance on the final top, at the slow corner
+# DAC row insertion and the strip's balance on the final top, at the slow corner
 clock-report: eco-top
 	mkdir -p build/flow
 	@TILE_VIEWS=$(TILE_FINAL) $(call routed_session,tse_top,flow/tse_top/final_clock.tcl,) > build/flow/clock_report.txt 2>&1 || \
 		(tail -20 build/flow/clock_report.txt; false)
-	grep "^dac row\|^tile registers\|^north strip\|slack (" build/flow/clock_report.txt
+	grep "^dac row\|^tile registers\|^strip\|slack (" build/flow/clock_report.txt
 
 # endpoints that each path exception of the top covers in each mode, on its final database
 EXCEPTIONS := build/checks/exceptions
@@ -284,8 +309,6 @@ pictures: views-tile eco-top
 
 clean-tile:
 	rm -rf build/tse_tile
-clean-top:
-	rm -rf build/tse_top
 
 include scripts/checks.mk
 include scripts/pins.mk

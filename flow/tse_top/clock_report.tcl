@@ -1,4 +1,6 @@
 # With several corners loaded, the arrivals are the latest, those of the slow one.
+source flow/tse_top/rows.tcl
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -7,12 +9,26 @@ proc arrivals {pins} {
   lmap pin $pins { get_property $pin arrival_max_rise }
 }
 
-set dac [arrivals [get_pins -of_objects [get_cells -regexp {g_chain\[[0-7]\]\.u_clamp\.dac_data\[[0-9]+\].*}] -filter "name == CLK"]]
-set dac [lsort -real $dac]
-set dac_mean [mean $dac]
-puts [format "dac row: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f to +%.1f ps" \
-  [llength $dac] [lindex $dac 0] [lindex $dac end] $dac_mean \
-  [expr {[lindex $dac 0] - $dac_mean}] [expr {[lindex $dac end] - $dac_mean}]]
+# the DAC registers of some chains, their arrivals sorted
+proc dac_arrivals {chains} {
+  set pattern [format {g_chain\[[%s]\]\.u_clamp\.dac_data\[[0-9]+\].*} [join $chains {}]]
+  lsort -real [arrivals [get_pins -of_objects [get_cells -regexp $pattern] -filter "name == CLK"]]
+}
+
+proc dac_line {label dac} {
+  set dac_mean [mean $dac]
+  puts [format "%s: %d registers, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f to +%.1f ps" \
+    $label [llength $dac] [lindex $dac 0] [lindex $dac end] $dac_mean \
+    [expr {[lindex $dac 0] - $dac_mean}] [expr {[lindex $dac end] - $dac_mean}]]
+}
+
+dac_line "dac row" [dac_arrivals {0 1 2 3 4 5 6 7}]
+set rows [tile_rows]
+if {[llength $rows] > 1} {
+  foreach row $rows {
+    dac_line "dac row [dict get $row edge]" [dac_arrivals [dict get $row chains]]
+  }
+}
 
 set view [open $::env(TILE_VIEWS)/tse_tile_slow.lib]
 regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} [read $view] -> internal
@@ -28,5 +44,5 @@ foreach pin [all_registers -clock clk_tx -edge_triggered -clock_pins] {
   if {[get_property $cell is_macro] || [regexp {u_clamp} [get_full_name $cell]]} continue
   lappend north [get_property $pin arrival_max_rise]
 }
-puts [format "north strip clk_tx: %d registers, %.1f to %.1f ps, mean %.1f ps" \
+puts [format "strip clk_tx: %d registers, %.1f to %.1f ps, mean %.1f ps" \
   [llength $north] [tcl::mathfunc::min {*}$north] [tcl::mathfunc::max {*}$north] [mean $north]]

@@ -5,9 +5,9 @@ set db [ord::get_db]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set centre [$die xCenter]
-set tile_bottom [[[$block findInst u_tile0] getBBox] yMin]
-set tile_top [[[$block findInst u_tile0] getBBox] yMax]
-set band [expr {([$core yMin] + $tile_bottom) / 2}]
+source flow/tse_top/rows.tcl
+set rows [tile_rows]
+lassign [strip_span] strip_bottom strip_top
 
 proc instance {name} {
   [ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]
@@ -75,12 +75,19 @@ foreach port [$block getBTerms] {
   }
 }
 
-# gates beside each tile's clock pin on the spine
+# gates beside each tile's clock pin on its row's spine
 set clock [[$block findBTerm clk_tx] getNet]
 set gates {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set x [tile_centre $chain]
-  foreach kind {tile dac} master {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL} y [list [expr {$tile_bottom - 800}] $band] {
+  set row [chain_row $chain]
+  set band [dict get $row band]
+  if {[dict get $row edge] eq "south"} {
+    set beside [expr {[dict get $row bottom] - 800}]
+  } else {
+    set beside [expr {[dict get $row top] + 530}]
+  }
+  foreach kind {tile dac} master {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL} y [list $beside $band] {
     set gate [instance "g_chain\[$chain\].u_${kind}_gate.u_cell"]
     $gate swapMaster [$db findMaster $master]
     $gate setLocation [expr {round($x)}] [expr {round($y)}]
@@ -95,50 +102,74 @@ dict for {key registers} $lanes {
   lassign $key chain lane
   set xs [lmap register $registers { lindex [$register getLocation] 0 }]
   set leaf [clock_cell BUFx4_ASAP7_75t_SL "clock_dac_leaf_${chain}_$lane" \
-    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $band]
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [dict get [chain_row $chain] band]]
   [$leaf findITerm A] connect [[[dict get $gates $chain dac] findITerm GCLK] getNet]
   clock_net "clock_dac_${chain}_$lane" [$leaf findITerm Y] [lmap register $registers { $register findITerm CLK }]
 }
 
-# The rest of clk_tx lands on the trunk. The landing feeds the packet logic's
-# gate and, through a buffer of its own, the other north strip registers, so
-# that each of the two branches can be delayed to the tiles' latency later.
+# The rest of clk_tx lands on the trunk, which runs up the centre channel
+# into the strip and, between two rows, on across the strip to the north
+# band's spine. The landing feeds the packet logic's gate and, through a
+# buffer of its own, the other strip registers, so that each of the two
+# branches can be delayed to the tiles' latency later.
+set south_band [dict get [lindex $rows 0] band]
 set packet_gate [instance u_packet_gate.u_cell]
 set rest {}
 foreach pin [$clock getITerms] {
   if {[$pin isInputSignal] && [$pin getInst] ne $packet_gate} { lappend rest $pin }
 }
-set trunk [clock_cell BUFx12f_ASAP7_75t_SL clock_trunk [expr {$centre + 1500}] $band]
-set landing [clock_cell BUFx12f_ASAP7_75t_SL clock_landing [expr {$centre + 1000}] [expr {$tile_top + 2000}]]
-set direct [clock_cell BUFx12f_ASAP7_75t_L clock_direct_root [expr {$centre + 2000}] [expr {$tile_top + 2000}]]
+set trunk [clock_cell BUFx12f_ASAP7_75t_SL clock_trunk [expr {$centre + 1500}] $south_band]
+set landing [clock_cell BUFx12f_ASAP7_75t_SL clock_landing [expr {$centre + 1000}] [expr {$strip_bottom + 2000}]]
+set direct [clock_cell BUFx12f_ASAP7_75t_L clock_direct_root [expr {$centre + 2000}] [expr {$strip_bottom + 2000}]]
 [$trunk findITerm A] connect $clock
-clock_net clock_trunk_net [$trunk findITerm Y] [list [$landing findITerm A]]
+set trunk_net [clock_net clock_trunk_net [$trunk findITerm Y] [list [$landing findITerm A]]]
 clock_net clock_north [$landing findITerm Y] [list [$direct findITerm A] [$packet_gate findITerm CLK]]
 clock_net clock_direct [$direct findITerm Y] $rest
 
-# spine: a buffer for each half down to pairs of chains, whose four gates hang on it
-set root [clock_cell BUFx16f_ASAP7_75t_SL clock_spine [expr {$centre - 1500}] $band]
-[$root findITerm A] connect $clock
-set spine_nets [list [clock_net clock_spine_net [$root findITerm Y] {}]]
-foreach {name chains} {w {0 1 2 3} e {4 5 6 7}} {
-  set half [clock_cell BUFx16f_ASAP7_75t_SL clock_spine_$name [tile_centre $chains] $band]
-  [$half findITerm A] connect [lindex $spine_nets 0]
-  set half_net [clock_net clock_spine_${name}_net [$half findITerm Y] {}]
-  lappend spine_nets $half_net
-  foreach pair [list [lrange $chains 0 1] [lrange $chains 2 3]] {
-    set buffer [clock_cell BUFx12f_ASAP7_75t_SL clock_spine_[join $pair _] [tile_centre $pair] $band]
-    [$buffer findITerm A] connect $half_net
-    set gate_pins {}
-    foreach chain $pair {
-      foreach kind {tile dac} { lappend gate_pins [[dict get $gates $chain $kind] findITerm CLK] }
+# A spine along each band, split in halves down to pairs of chains, whose
+# four gates hang on it. The south row's spine is fed from the pin, a north
+# row's from the trunk.
+proc spine {buffer chains gates} {
+  set net [clock_net ${buffer}_net [[instance $buffer] findITerm Y] {}]
+  set nets [list $net]
+  if {[llength $chains] == 2} {
+    foreach chain $chains {
+      foreach kind {tile dac} { [[dict get $gates $chain $kind] findITerm CLK] connect $net }
     }
-    lappend spine_nets [clock_net clock_spine_[join $pair _]_net [$buffer findITerm Y] $gate_pins]
+    return $nets
   }
+  set half [expr {[llength $chains] / 2}]
+  foreach name {w e} part [list [lrange $chains 0 $half-1] [lrange $chains $half end]] {
+    if {[llength $part] == 2} {
+      set child clock_spine_[join $part _]
+      set master BUFx12f_ASAP7_75t_SL
+    } else {
+      set child clock_spine_$name
+      set master BUFx16f_ASAP7_75t_SL
+    }
+    set inst [clock_cell $master $child [tile_centre $part] [dict get [chain_row [lindex $part 0]] band]]
+    [$inst findITerm A] connect $net
+    lappend nets {*}[spine $child $part $gates]
+  }
+  return $nets
+}
+set spine_nets {}
+foreach row $rows {
+  if {[dict get $row edge] eq "south"} {
+    set root clock_spine
+    set source $clock
+  } else {
+    set root clock_spine_north
+    set source $trunk_net
+  }
+  set inst [clock_cell BUFx16f_ASAP7_75t_SL $root [expr {$centre - 1500}] [dict get $row band]]
+  [$inst findITerm A] connect $source
+  lappend spine_nets {*}[spine $root [dict get $row chains] $gates]
 }
 
 # spine and trunk at double width and spacing
 create_ndr -name clock_spine -width *2 -spacing *2
-foreach net [concat $spine_nets [list [$block findNet clock_trunk_net]]] {
+foreach net [concat $spine_nets [list $trunk_net]] {
   assign_ndr -ndr clock_spine -net [$net getName]
 }
 
@@ -151,7 +182,7 @@ set rest {}
 foreach pin [$hclk getITerms] {
   if {[$pin isInputSignal] && ![string match ICG* [[[$pin getInst] getMaster] getName]]} { lappend rest $pin }
 }
-set hclk_root [clock_cell BUFx12f_ASAP7_75t_L clock_hclk_root $centre [expr {[$core yMax] - 3000}]]
+set hclk_root [clock_cell BUFx12f_ASAP7_75t_L clock_hclk_root $centre [expr {$strip_top - 3000}]]
 [$hclk_root findITerm A] connect $hclk
 clock_net clock_hclk [$hclk_root findITerm Y] $rest
 

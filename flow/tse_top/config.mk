@@ -23,7 +23,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC* DFFHQx4*
 export SDC_FILE = constraints/tse_top.sdc
 export SYNTH_NETLIST_FILES = build/tse_top/synth/tse_top.v
 
-# floorplan
+# floorplan: eight tiles in one row, the SRAM pairs one and a half tile
+# pitches either side of the centre
+export TOP_ROWS = 1
+export SRAM_OFFSET = 1.5
+export TOP_PINS_TCL = flow/tse_top/pins.tcl
 export PRE_FLOORPLAN_TCL = flow/tse_top/outline.tcl
 export FOOTPRINT_TCL = flow/tse_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl

@@ -1,2 +1,2 @@
 source flow/tse_top/macros.tcl
-source flow/tse_top/pins.tcl
+source $::env(TOP_PINS_TCL)

@@ -3,18 +3,20 @@
 # dac7_data[6] in one run), which drags its leaf buffer's centre and load and
 # costs the port path its margin. Every one is therefore put under its pin,
 # in the band, before detailed placement and before the chains are stitched
-# by location.
+# by location, each in the band of its chain's row.
 source flow/tse_top/nets.tcl
+source flow/tse_top/rows.tcl
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set tile_bottom [[[$block findInst u_tile0] getBBox] yMin]
-set band [expr {([$core yMin] + $tile_bottom) / 2}]
+set bands {}
+foreach row [tile_rows] {
+  foreach chain [dict get $row chains] { dict set bands $chain [dict get $row band] }
+}
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set moved 0
 set farthest 0.0
 
 foreach port [$block getBTerms] {
-  if {![regexp {^dac[0-7]_data\[[0-9]+\]$} [$port getName]]} continue
+  if {![regexp {^dac([0-7])_data\[[0-9]+\]$} [$port getName] -> chain]} continue
   set driver [net_driver [net_behind [$port getNet] {^(BUF|INV)}]]
   if {$driver eq "NULL"} {
     utl::error FLW 81 "no register behind [$port getName]"
@@ -26,7 +28,7 @@ foreach port [$block getBTerms] {
 
   set box [$port getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
-  set y [expr {$band - [[$register getMaster] getHeight] / 2}]
+  set y [expr {[dict get $bands $chain] - [[$register getMaster] getHeight] / 2}]
   set distance [expr {abs([lindex [$register getLocation] 0] - $x) / $microns}]
   set farthest [expr {max($farthest, $distance)}]
   $register setLocation [expr {round($x)}] [expr {round($y)}]

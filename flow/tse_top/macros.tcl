@@ -3,6 +3,7 @@ set microns [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set margin [expr {$::env(TOP_MARGIN) * $microns}]
 set channel [expr {$::env(CHANNEL_WIDTH) * $microns}]
+set band [expr {$::env(SOUTH_BAND) * $microns}]
 set tile [[ord::get_db] findMaster tse_tile]
 
 # x on the lattice of sites and M5 tracks, so that tile pins meet the top's
@@ -13,17 +14,28 @@ proc put {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# tiles in one row along the south edge over the band, chain order west to east
+# Tiles in chain order west to east, the first row along the south edge over
+# its band. A second row stands along the north edge under its own band,
+# mirrored (MX), so that its inputs face the strip and its DAC lanes the edge.
+set columns [expr {8 / $::env(TOP_ROWS)}]
 for {set chain 0} {$chain < 8} {incr chain} {
   set inst [$block findInst u_tile$chain]
-  $inst setOrient R0
-  $inst setLocation [expr {round($margin + $chain * ([$tile getWidth] + $channel))}] \
-    [expr {round($margin + $::env(SOUTH_BAND) * $microns)}]
+  set x [expr {round($margin + ($chain % $columns) * ([$tile getWidth] + $channel))}]
+  if {$chain < $columns} {
+    $inst setOrient R0
+    $inst setLocation $x [expr {round($margin + $band)}]
+  } else {
+    $inst setOrient MX
+    $inst setLocation $x [expr {round([$die yMax] - $margin - $band - [$tile getHeight])}]
+  }
   $inst setPlacementStatus FIRM
 }
 
-# SRAMs as two mirrored pairs at the top of the north strip, one each side of
-# the centre over u_tile2 and u_tile5, pins facing a column of STS buffer logic
+# SRAMs as two mirrored pairs, one each side of the centre at SRAM_OFFSET
+# tile pitches, pins facing a column of STS buffer logic. In the 5:1 top they
+# stand at the top of the strip over u_tile2 and u_tile5; between two rows
+# they stand in the middle of the strip over the channels beside the centre
+# one, clear of the tiles' inputs.
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -33,9 +45,17 @@ foreach inst [$block getInsts] {
 }
 set column [expr {$::env(SRAM_COLUMN) * $microns}]
 set pitch [expr {[$tile getWidth] + $channel}]
-foreach {west east} {0 1 2 3} centre [list [expr {[$die xCenter] - 1.5 * $pitch}] [expr {[$die xCenter] + 1.5 * $pitch}]] {
+set offset [expr {$::env(SRAM_OFFSET) * $pitch}]
+set height [[[dict get $memories 0] getMaster] getHeight]
+if {$::env(TOP_ROWS) == 1} {
+  set bottom [expr {[$die yMax] - $margin - $height}]
+} else {
+  set strip_bottom [expr {$margin + $band + [$tile getHeight]}]
+  set strip_top [expr {[$die yMax] - $margin - $band - [$tile getHeight]}]
+  set bottom [expr {($strip_bottom + $strip_top - $height) / 2}]
+}
+foreach {west east} {0 1 2 3} centre [list [expr {[$die xCenter] - $offset}] [expr {[$die xCenter] + $offset}]] {
   set memory [dict get $memories $west]
-  set top [expr {[$die yMax] - $margin - [[$memory getMaster] getHeight]}]
-  put $memory [expr {$centre - $column / 2 - [[$memory getMaster] getWidth]}] $top MY
-  put [dict get $memories $east] [expr {$centre + $column / 2}] $top R0
+  put $memory [expr {$centre - $column / 2 - [[$memory getMaster] getWidth]}] $bottom MY
+  put [dict get $memories $east] [expr {$centre + $column / 2}] $bottom R0
 }

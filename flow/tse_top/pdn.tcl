@@ -6,34 +6,47 @@ global_connect
 # VDD_AO feeds the top's cells and SRAMs, VDD_TX only the tiles' own grids
 set_voltage_domain -name CORE -power VDD_AO -ground VSS -secondary_power VDD_TX
 
+source flow/tse_top/rows.tcl
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / $microns}]
-set tile_box [[$block findInst u_tile0] getBBox]
-set tile_bottom [expr {[$tile_box yMin] / $microns}]
-set tile_top [expr {[$tile_box yMax] / $microns}]
-set strip_height [expr {[$core yMax] / $microns - $tile_top}]
+set core_top [expr {[$core yMax] / $microns}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
-# rails and lower straps of the north strip, the channels and the south band
+# rails and lower straps of the strip, the channels and the bands
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD_AO VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD_AO VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0 -nets {VDD_AO VSS}
 
-# M8: one VDD_AO strap along the south band, VDD_TX and VSS over the tiles,
-# VDD_AO and VSS over the north strip; a count of straps counts pairs
-add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 20 -number_of_straps 1 -nets {VDD_AO} \
-  -offset [expr {($tile_bottom - $core_bottom) / 2 - 1.0}]
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -nets {VDD_TX VSS} \
-  -offset [expr {$tile_bottom - $core_bottom + 2.0}] \
-  -number_of_straps [expr {int(($tile_top - $tile_bottom - 3.0) / 8.0)}]
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -nets {VDD_AO VSS} \
-  -offset [expr {$tile_top - $core_bottom + 2.0}] \
-  -number_of_straps [expr {int(($strip_height - 2.0) / 8.0)}]
+# M8 from south to north: one VDD_AO strap along each DAC band, VDD_TX and
+# VSS over each tile row, VDD_AO and VSS over the strip; a count of straps
+# counts pairs
+proc band_strap {bottom top} {
+  add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 20 -number_of_straps 1 -nets {VDD_AO} \
+    -offset [expr {($bottom + $top) / 2 - $::core_bottom - 1.0}]
+}
+proc pairs {nets bottom height} {
+  add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -nets $nets \
+    -offset [expr {$bottom - $::core_bottom + 2.0}] -number_of_straps [expr {int($height / 8.0)}]
+}
+set ::core_bottom $core_bottom
+lassign [strip_span] strip_bottom strip_top
+foreach row [tile_rows] {
+  set tile_bottom [expr {[dict get $row bottom] / $microns}]
+  set tile_top [expr {[dict get $row top] / $microns}]
+  if {[dict get $row edge] eq "south"} {
+    band_strap $core_bottom $tile_bottom
+    pairs {VDD_TX VSS} $tile_bottom [expr {$tile_top - $tile_bottom - 3.0}]
+    pairs {VDD_AO VSS} $tile_top [expr {$strip_top / $microns - $tile_top - 2.0}]
+  } else {
+    pairs {VDD_TX VSS} $tile_bottom [expr {$tile_top - $tile_bottom - 3.0}]
+    band_strap $tile_top $core_top
+  }
+}
 
 # M9 across the whole die: VDD_AO every 20 um for the band, between VDD_TX and
 # VSS. M8 and M9 straps are 2 um wide, the most that the layers take, and M8

@@ -1,48 +1,6 @@
-set block [ord::get_db_block]
-set microns [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-set centre [expr {[$die xCenter] / $microns}]
-set ::north [expr {[$die yMax] / $microns - 0.192}]
-set pitch 0.192
+source flow/port_pins.tcl
 
-proc on_track {x} {
-  expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}
-}
-
-proc pin {name x y} {
-  place_pin -pin_name $name -layer M5 -location [list [on_track $x] $y] -pin_size {0.024 0.384}
-}
-
-# ports of a bus or a list, bit by bit
-proc bits {args} {
-  set names {}
-  foreach item $args {
-    lassign $item name width
-    if {$width eq ""} {
-      lappend names $name
-    } else {
-      for {set bit 0} {$bit < $width} {incr bit} { lappend names "$name\[$bit\]" }
-    }
-  }
-  return $names
-}
-
-# a row of pins on the north edge from x, east or west
-proc row {names x step} {
-  foreach name $names {
-    pin $name $x $::north
-    set x [expr {$x + $step}]
-  }
-}
-
-# each DAC lane straight under the tile pin that drives it
-for {set chain 0} {$chain < 8} {incr chain} {
-  set tile [$block findInst u_tile$chain]
-  for {set bit 0} {$bit < 224} {incr bit} {
-    set box [[$tile findITerm "samples\[$bit\]"] getBBox]
-    pin "dac${chain}_data\[$bit\]" [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] 0.192
-  }
-}
+dac_lanes
 pin clk_tx $centre 0.192
 
 # north edge: controls at the centre, AHB-Lite to the west, the streams to the east

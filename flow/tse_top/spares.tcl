@@ -5,17 +5,13 @@ set core [$block getCoreArea]
 set microns [$block getDbUnitsPerMicron]
 set left [expr {[$core xMin] / double($microns)}]
 set right [expr {[$core xMax] / double($microns)}]
-set top [expr {[$core yMax] / double($microns)}]
+source flow/tse_top/rows.tcl
 
-# The north strip only: the south band and the channels hold the DAC
-# registers and clamps, whose timing needs the room.
-set strip 0
-foreach inst [$block getInsts] {
-  if {[string match u_tile* [$inst getName]]} {
-    set strip [expr {max($strip, [[$inst getBBox] yMax] / double($microns))}]
-  }
-}
-set strip [expr {$strip + 2.16}]
+# The strip only: the bands and the channels hold the DAC registers and
+# clamps, whose timing needs the room.
+lassign [strip_span] strip_bottom strip_top
+set strip [expr {$strip_bottom / double($microns) + 2.16}]
+set top [expr {[llength [tile_rows]] > 1 ? $strip_top / double($microns) - 2.16 : $strip_top / double($microns)}]
 set spare_region [list $left $strip $right $top]
 
 # four groups at the register file, two each at the sequencer, the power

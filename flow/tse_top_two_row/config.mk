@@ -1,0 +1,11 @@
+# The two-row derivative: the 5:1 top's flow and settings, with four tiles
+# along the south edge and four mirrored along the north, the strip between
+# them and its own pins.
+include flow/tse_top/config.mk
+
+export DESIGN_NICKNAME = tse_top_two_row
+
+# the SRAM pairs over the channels either side of the centre one
+export TOP_ROWS = 2
+export SRAM_OFFSET = 1
+export TOP_PINS_TCL = flow/tse_top_two_row/pins.tcl

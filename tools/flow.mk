@@ -22,6 +22,7 @@ endef
 # OpenROAD's options in each level's CTS_ARGS
 tse_tile_CTS_LIMITS := -max_slew 40 -max_skew 30
 tse_top_CTS_LIMITS := -max_slew 40
+tse_top_two_row_CTS_LIMITS := -max_slew 40
 
 # run stages of the layout flow for one level: $(call layout,LEVEL,TARGETS)
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \

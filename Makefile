@@ -317,3 +317,4 @@ include scripts/glitch.mk
 include ci.mk
 include tb/bench.mk
 include tests/start_reset.mk
+include tests/keystream_reset.mk

@@ -27,5 +27,6 @@ ci-signoff-tile:
 	signoff run signoff/tse_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tse_tile -j $(CI_JOBS)
 
 # the bench with the tile clock gate probe, which the sign-off's bench leaves
-# out, the reset sweep across a START's crossing, and their bad cases
-ci-bench: bench bench-bad check-start-reset check-start-reset-bad
+# out, the reset sweep across a START's crossing, a keystream cut by hresetn,
+# and their bad cases
+ci-bench: bench bench-bad check-start-reset check-start-reset-bad check-keystream-reset check-keystream-reset-bad

@@ -30,9 +30,9 @@ TOP_CHECK_ODB := $(call latest_odb,$(TOP_RESULTS),$(TOP_FINAL))
 # clocks stay ideal until both levels have their trees
 CHECK_CLOCK_TREE := $(if $(filter %/3_place.odb,$(TILE_CHECK_ODB) $(TOP_CHECK_ODB)),ideal,propagated)
 
-checks: bench check-start-reset check-scan check-isolation check-flat-timing check-power power-breakdown check-cells check-equivalence check-upf check-pins
+checks: bench check-start-reset check-keystream-reset check-scan check-isolation check-flat-timing check-power power-breakdown check-cells check-equivalence check-upf check-pins
 
-checks-bad: bench-bad check-start-reset-bad check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
+checks-bad: bench-bad check-start-reset-bad check-keystream-reset-bad check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
 	check-upf-bad check-pins-bad power-breakdown-bad
 
 # Both levels to GDS with their hand-off, the sign-off of each level, the

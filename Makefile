@@ -4,6 +4,8 @@ TILE_RESULTS := build/tse_tile/results/asap7/tse_tile/base
 TOP_RESULTS := build/tse_top/results/asap7/tse_top/base
 TILE_FINAL := build/tse_tile/results/asap7/tse_tile/eco
 TOP_FINAL := build/tse_top/results/asap7/tse_top/eco
+TWO_ROW_RESULTS := build/tse_top_two_row/results/asap7/tse_top_two_row/base
+TWO_ROW_FINAL := build/tse_top_two_row/results/asap7/tse_top_two_row/eco
 
 TILE_SOURCES := rtl/tse_pkg.sv rtl/tse_clock_gate.sv rtl/tse_fir_lane.sv rtl/tse_tile.sv
 TOP_SOURCES := rtl/tse_pkg.sv $(filter-out rtl/tse_pkg.sv,$(wildcard rtl/*.sv))
@@ -23,10 +25,12 @@ TOP_CTS_INPUTS := flow/after_tree.tcl flow/spares.tcl flow/spare_targets.tcl flo
 tse_top_FLOORPLAN_INPUTS := $(TOP_FLOORPLAN_INPUTS)
 tse_top_PLACE_INPUTS := $(TOP_PLACE_INPUTS)
 tse_top_CTS_INPUTS := $(TOP_CTS_INPUTS)
+tse_top_ECO_INPUTS = $(TOP_ECO_INPUTS)
 # the derivative's settings and pins, over those of the 5:1 top
 tse_top_two_row_FLOORPLAN_INPUTS := $(TOP_FLOORPLAN_INPUTS) flow/tse_top_two_row/config.mk flow/tse_top_two_row/pins.tcl
 tse_top_two_row_PLACE_INPUTS := $(TOP_PLACE_INPUTS) flow/tse_top_two_row/config.mk
 tse_top_two_row_CTS_INPUTS := $(TOP_CTS_INPUTS) flow/tse_top_two_row/config.mk
+tse_top_two_row_ECO_INPUTS = $(TOP_ECO_INPUTS) flow/tse_top_two_row/config.mk
 ECO_INPUTS := flow/eco.tcl
 # the top's tree and ECO also read the flow's scan_en constraints (SCAN_SDC)
 TOP_ECO_INPUTS := $(ECO_INPUTS) constraints/tse_top.scan.sdc flow/tse_top/clamp_net.tcl flow/tse_top/nets.tcl
@@ -143,6 +147,9 @@ build/tse_top/synth/tse_top.v: $(STAMPS)/tse_top/synth
 	$(call synthesize,tse_top,$(TOP_SOURCES),constraints/tse_top.sdc,tse_tile,$(TOP_MACRO_LIBS),$(TOP_KEPT))
 
 TOP_LEVELS := tse_top tse_top_two_row
+tse_tile_DESIGN := tse_tile
+tse_top_DESIGN := tse_top
+tse_top_two_row_DESIGN := tse_top
 tse_top_TARGET := top
 tse_top_two_row_TARGET := two-row
 
@@ -198,7 +205,7 @@ $$(STAMPS)/$(1)/final: $$($(1)_RESULTS)/5_route.odb $$(TILE_FINAL)/6_final.gds F
 $$($(1)_RESULTS)/6_final.gds: $$(STAMPS)/$(1)/final
 	$$(call layout,$(1),do-finish do-gds)
 
-$$(STAMPS)/$(1)/eco: $$($(1)_RESULTS)/6_final.gds $$(TOP_ECO_INPUTS) FORCE
+$$(STAMPS)/$(1)/eco: $$($(1)_RESULTS)/6_final.gds $$($(1)_ECO_INPUTS) FORCE
 	$$(call stamp,$$(LAYOUT_SETTINGS))
 $$($(1)_FINAL)/6_final.gds: $$(STAMPS)/$(1)/eco
 	$$(call eco,$(1))
@@ -219,14 +226,15 @@ $(foreach level,$(TOP_LEVELS),$(eval $(call top_flow,$(level))))
 # the hand-off views of both levels, from their final databases
 include flow/handoff.mk
 
-handoff: views-tile views-top
+handoff: views-tile views-top views-two-row
 	$(MAKE) --no-print-directory handoff-views
 
 # checks
 
-check-floorplan: cts-tile cts-top
+check-floorplan: cts-tile cts-top cts-two-row
 	$(call layout_session,tse_tile,scripts/check_floorplan.tcl,)
 	$(call layout_session,tse_top,scripts/check_floorplan.tcl,)
+	$(call layout_session,tse_top_two_row,scripts/check_floorplan.tcl,)
 
 # the check must fail on a spoiled tile, for each of the spoils
 check-floorplan-bad: cts-tile
@@ -238,12 +246,11 @@ check-floorplan-bad: cts-tile
 	grep -q "^FAIL scan: 1 plain flops" build/flow/floorplan_bad_tile.txt
 
 # every mode of each level on its final database, at both corners
-check-flow: views-tile eco-top
+check-flow: views-tile eco-top eco-two-row
 	@$(call routed_session,tse_tile,scripts/check_flow.tcl,func)
 	@$(call routed_session,tse_tile,scripts/check_flow.tcl,shift)
-	@$(call routed_session,tse_top,scripts/check_flow.tcl,func)
-	@$(call routed_session,tse_top,scripts/check_flow.tcl,tiles_off)
-	@$(call routed_session,tse_top,scripts/check_flow.tcl,shift)
+	@$(foreach level,$(TOP_LEVELS),$(foreach mode,func tiles_off shift,\
+		$(call routed_session,$(level),scripts/check_flow.tcl,$(mode)) &&)) true
 
 # the flow check must fail on a spoiled tile too, for each of the spoils
 check-flow-bad: views-tile
@@ -262,29 +269,37 @@ check-flow-bad: views-tile
 	! grep -q "^FAIL setup slack" build/flow/flow_bad_pending.txt
 
 # constraints and taps of each placed level, by the sign-off's early run
-early: place-tile place-top
+early: place-tile place-top place-two-row
 	mkdir -p build/flow
 	$(call write_def,tse_tile,$(TILE_RESULTS)/3_place)
 	$(call write_def,tse_top,$(TOP_RESULTS)/3_place)
+	$(call write_def,tse_top_two_row,$(TWO_ROW_RESULTS)/3_place)
 	signoff run signoff/tse_tile.toml --early $(TILE_RESULTS)/3_place.def -j $(THREADS)
 	signoff run signoff/tse_top.toml --early $(TOP_RESULTS)/3_place.def -j $(THREADS)
+	signoff run signoff/tse_top_two_row.toml --early $(TWO_ROW_RESULTS)/3_place.def -j $(THREADS)
 
 # DAC row insertion and the strip's balance on the final top, at the slow corner
-clock-report: eco-top
+clock-report: eco-top eco-two-row
 	mkdir -p build/flow
 	@TILE_VIEWS=$(TILE_FINAL) $(call routed_session,tse_top,flow/tse_top/final_clock.tcl,) > build/flow/clock_report.txt 2>&1 || \
 		(tail -20 build/flow/clock_report.txt; false)
 	grep "^dac row\|^tile registers\|^strip\|slack (" build/flow/clock_report.txt
+	@TILE_VIEWS=$(TILE_FINAL) $(call routed_session,tse_top_two_row,flow/tse_top/final_clock.tcl,) \
+		> build/flow/clock_report_two_row.txt 2>&1 || (tail -20 build/flow/clock_report_two_row.txt; false)
+	grep "^dac row\|^tile registers\|^strip\|slack (" build/flow/clock_report_two_row.txt
 
 # endpoints that each path exception of the top covers in each mode, on its final database
 EXCEPTIONS := build/checks/exceptions
 
 exception-report:
-	mkdir -p $(EXCEPTIONS)
+	mkdir -p $(EXCEPTIONS) $(EXCEPTIONS)/tse_top_two_row
 	@status=0; for mode in func tiles_off shift; do \
 		EXCEPTION_OUT=$(EXCEPTIONS) $(call routed_session,tse_top,scripts/exception_report.tcl,$$mode) \
 			> $(EXCEPTIONS)/$$mode.log 2>&1 || status=1; \
 		grep -h "endpoints, \|unconstrained endpoints\|worst slack\|^FAIL\|^Error\|^exception_report" $(EXCEPTIONS)/$$mode.log; \
+		EXCEPTION_OUT=$(EXCEPTIONS)/tse_top_two_row $(call routed_session,tse_top_two_row,scripts/exception_report.tcl,$$mode) \
+			> $(EXCEPTIONS)/tse_top_two_row/$$mode.log 2>&1 || status=1; \
+		grep -h "endpoints, \|unconstrained endpoints\|worst slack\|^FAIL\|^Error\|^exception_report" $(EXCEPTIONS)/tse_top_two_row/$$mode.log; \
 	done; exit $$status
 
 # a false path inside clk_tx and a name that the netlist lacks must fail
@@ -295,17 +310,35 @@ exception-report-bad:
 	grep "^FAIL .*set_false_path covers [0-9]* paths between registers of one clock" $(EXCEPTIONS)/bad/func.log
 	grep "^FAIL constraints of func: get_pins u_no_such_unit/D matches nothing" $(EXCEPTIONS)/bad/func.log
 
-ci-flow: check-flow check-floorplan check-floorplan-bad check-flow-bad early clock-report views-top check-pins check-pins-bad
+ci-flow: check-flow check-floorplan check-floorplan-bad check-flow-bad early clock-report views-top views-two-row check-pins check-pins-bad
+
+# The two-row top's bumps as the sign-off's supply sources, from the M9 straps
+# of its floorplan: 50 um rows symmetric about the strip's centre (108.54 um),
+# two over each tile row with VDD_TX and VSS and one over the strip with
+# VDD_AO and VSS, columns from x 25 um, the nets taking turns along a row and
+# from row to row.
+TWO_ROW_BUMPS := --first 25 --row 8.54:VDD_TX,VSS --row 58.54:VSS,VDD_TX --row 108.54:VDD_AO,VSS \
+	--row 158.54:VSS,VDD_TX --row 208.54:VDD_TX,VSS
+
+.PHONY: bump-sources-two-row
+bump-sources-two-row: floorplan-two-row
+	mkdir -p build/flow
+	$(call write_def,tse_top_two_row,$(TWO_ROW_RESULTS)/2_floorplan)
+	python3 scripts/bump_sources.py $(TWO_ROW_RESULTS)/2_floorplan.def $(TWO_ROW_BUMPS) \
+		--header "Generated by make bump-sources-two-row (scripts/bump_sources.py) from the two-row top's floorplan." \
+		--header "Each bump feeds the M9 strap of its net under its pad at three points 6 um apart." \
+		> signoff/tse_top_two_row.bumps.toml
 
 # pictures of the final layouts, drawn by OpenROAD from their DEF
 picture = PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(2) PICTURE_LEFS="$(3)" PICTURE_WIDTH=$(4) \
 	PICTURE_FILE=doc/images/$(1).png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 	> build/flow/picture_$(1).log 2>&1 || (tail -5 build/flow/picture_$(1).log; false)
 
-pictures: views-tile eco-top
+pictures: views-tile eco-top eco-two-row
 	mkdir -p build/flow doc/images
 	$(call picture,tse_tile,$(TILE_FINAL)/6_final.def,,320)
 	$(call picture,tse_top,$(TOP_FINAL)/6_final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_FINAL)/tse_tile.lef,960)
+	$(call picture,tse_top_two_row,$(TWO_ROW_FINAL)/6_final.def,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_FINAL)/tse_tile.lef,640)
 
 clean-tile:
 	rm -rf build/tse_tile

@@ -36,8 +36,44 @@ if {[misses]} {
 
   remove_fillers
   global_route -start_incremental
+
   repair_design_helper
   repair_timing_helper
+
+  # On the worst late path to each port of ECO_PORTS, each two buffers in a
+  # row, the first of which drives only the second, become two inverters,
+  # which take about half their delay. These are long paths across the die,
+  # which the flow reads about 35 ps later than sign-off does, because it
+  # derates the clock path of the ports' reference, so repair leaves them.
+  if {[info exists ::env(ECO_PORTS)]} {
+    set swapped {}
+    foreach port $::env(ECO_PORTS) {
+      set cells {}
+      foreach end [find_timing_paths -to [get_ports $port] -path_delay max] {
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+          lappend cells [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        }
+      }
+      for {set index 0} {$index < [llength $cells] - 1} {incr index} {
+        set first [lindex $cells $index]
+        set second [lindex $cells $index+1]
+        if {$first in $swapped || $second in $swapped} continue
+        if {![string match BUF* [[$first getMaster] getName]] || ![string match BUF* [[$second getMaster] getName]]} continue
+        if {[llength [[[$first findITerm Y] getNet] getITerms]] != 2} continue
+        foreach inst [list $first $second] {
+          regexp {_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> flavour
+          puts "eco: [$inst getName] on the path to $port, [[$inst getMaster] getName] to INVx6_$flavour"
+          $inst swapMaster [[ord::get_db] findMaster INVx6_$flavour]
+          lappend swapped $inst
+        }
+        incr index
+      }
+    }
+    estimate_parasitics -global_routing
+  }
+
   detailed_placement
   check_placement -verbose
 

@@ -66,7 +66,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 if {$routed} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/$level.$mode.sdc
+read_sdc constraints/$::env(CHECK_DESIGN).$mode.sdc
 if {[info exists ::env(CHECK_SPOIL)]} {
   source $::env(CHECK_SPOIL)
 }

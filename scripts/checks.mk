@@ -35,9 +35,9 @@ checks: bench check-start-reset check-keystream-reset check-scan check-isolation
 checks-bad: bench-bad check-start-reset-bad check-keystream-reset-bad check-scan-bad check-isolation-bad check-flat-timing-bad check-power-bad check-vt-bad check-equivalence-bad \
 	check-upf-bad check-pins-bad power-breakdown-bad
 
-# Both levels to GDS with their hand-off, the sign-off of each level, the
-# project's own checks with their bad inputs, the tile's glitch power, and
-# the flow's checks. Each failure is noted and the rest still run. The
+# The tile and both tops to GDS with their hand-off, the sign-off of each,
+# the project's own checks with their bad inputs, the tile's glitch power,
+# and the flow's checks. Each failure is noted and the rest still run. The
 # sign-off runs stand on lines of their own, since make -n runs every line
 # that calls make. RECORD=--record writes the sign-off runs' figures to
 # runs/signoff.csv in place of comparing them with it.
@@ -47,6 +47,7 @@ signoff:
 	rm -f $(CHECKS)/signoff.failed
 	signoff run signoff/tse_tile.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_tile" >> $(CHECKS)/signoff.failed
 	signoff run signoff/tse_top.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top" >> $(CHECKS)/signoff.failed
+	signoff run signoff/tse_top_two_row.toml -j $(THREADS) $(RECORD) || echo "sign-off of tse_top_two_row" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks || echo "the project's checks" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks-bad || echo "the project's checks on bad inputs" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k check-glitch check-glitch-bad || echo "the tile's glitch power" >> $(CHECKS)/signoff.failed

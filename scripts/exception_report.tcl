@@ -46,7 +46,7 @@ foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path 
 }
 
 set ::clock_tree_built 1
-source constraints/$level.$mode.sdc
+source constraints/$::env(CHECK_DESIGN).$mode.sdc
 if {[info exists ::env(CHECK_SPOIL)]} {
   source $::env(CHECK_SPOIL)
 }

@@ -9,3 +9,7 @@ export DESIGN_NICKNAME = tse_top_two_row
 export TOP_ROWS = 2
 export SRAM_OFFSET = 1
 export TOP_PINS_TCL = flow/tse_top_two_row/pins.tcl
+
+# hresetn on the west edge gates mac_tready and sts_tready on the east edge,
+# 331 um of path within 175 ps of hclk's period
+export ECO_PORTS = mac_tready sts_tready

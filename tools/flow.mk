@@ -39,21 +39,21 @@ endef
 # timing views and abstract of a level's final database, one corner a session: $(call views,LEVEL,CORNER)
 define views
 	$(call layout,$(1),run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$(2) FLOW_VARIANT=eco CORNERS=$(2)) > /dev/null
-	test build/$(1)/results/asap7/$(1)/eco/$(1)_$(2).lib -nt build/$(1)/results/asap7/$(1)/eco/6_final.odb || \
+	test build/$(1)/results/asap7/$(1)/eco/$($(1)_DESIGN)_$(2).lib -nt build/$(1)/results/asap7/$(1)/eco/6_final.odb || \
 		(tail -20 build/$(1)/logs/asap7/$(1)/eco/views_$(2).log; false)
 endef
 
 # a script on a level's placed database, in the layout tool: $(call layout_session,LEVEL,SCRIPT,ARGUMENT)
 CHECK_LIBS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
-layout_session = CHECK_LEVEL=$(1) CHECK_ARGUMENT=$(3) CHECK_ODB=build/$(1)/results/asap7/$(1)/base/3_place.odb \
+layout_session = CHECK_LEVEL=$(1) CHECK_DESIGN=$($(1)_DESIGN) CHECK_ARGUMENT=$(3) CHECK_ODB=build/$(1)/results/asap7/$(1)/base/3_place.odb \
 	CHECK_SPARES=build/$(1)/results/asap7/$(1)/base/spares.tsv \
 	CHECK_LIBS="$(CHECK_LIBS) $($(1)_MACRO_LIBS)" $(LAYOUT_TOOL) -no_splash -exit $(2)
 
 # the same on a level's final database, with its parasitics and router report, at both corners
 CHECK_FAST_LIBS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*))
-routed_session = CHECK_LEVEL=$(1) CHECK_ARGUMENT=$(3) CHECK_ODB=build/$(1)/results/asap7/$(1)/eco/6_final.odb \
+routed_session = CHECK_LEVEL=$(1) CHECK_DESIGN=$($(1)_DESIGN) CHECK_ARGUMENT=$(3) CHECK_ODB=build/$(1)/results/asap7/$(1)/eco/6_final.odb \
 	CHECK_SPEF=build/$(1)/results/asap7/$(1)/eco/6_final.spef CHECK_DRC=build/$(1)/reports/asap7/$(1)/eco/5_route_drc.rpt \
 	CHECK_LIBS="$(CHECK_LIBS) $($(1)_MACRO_LIBS)" CHECK_FAST_LIBS="$(CHECK_FAST_LIBS) $($(1)_MACRO_FAST_LIBS)" \
 	$(LAYOUT_TOOL) -no_splash -exit $(2)

@@ -42,9 +42,9 @@ if {[misses]} {
 
   # On the worst late path to each port of ECO_PORTS, each two buffers in a
   # row, the first of which drives only the second, become two inverters,
-  # which take about half their delay. These are long paths across the die,
-  # which the flow reads about 35 ps later than sign-off does, because it
-  # derates the clock path of the ports' reference, so repair leaves them.
+  # which take less time. These are long paths across the die, which the
+  # flow reads about 35 ps later than sign-off does, because it derates the
+  # clock path of the ports' reference, so repair buffers them without gain.
   if {[info exists ::env(ECO_PORTS)]} {
     set swapped {}
     foreach port $::env(ECO_PORTS) {

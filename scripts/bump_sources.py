@@ -6,11 +6,12 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
-parser.add_argument("--row", action="append", required=True, metavar="Y:NET,NET",
-                    help="a bump row at y um whose bumps take the nets in turn from the west")
-parser.add_argument("--first", type=float, required=True, help="x of the first column, um")
+parser.add_argument("--row", action="append", required=True, metavar="Y:X:NET,NET",
+                    help="a bump row at y um, its first column at x um, whose bumps take the nets in turn from the west")
+parser.add_argument("--edge", type=float, default=8.0, help="least distance from a bump's centre to the die's edge, um")
 parser.add_argument("--pitch", type=float, default=50.0)
 parser.add_argument("--points", type=float, default=6.0, help="distance of a pad's three points along its strap, um")
+parser.add_argument("--pad", type=float, default=16.0, help="width of a bump's pad, which must cover a strap of its net, um")
 parser.add_argument("--header", action="append", default=[], help="a comment line for the output")
 arguments = parser.parse_args()
 
@@ -44,17 +45,25 @@ sources = {}
 with open(arguments.def_file) as stream:
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", stream.read())
 width = int(die.group(3)) / units
+height = int(die.group(4)) / units
 for row in arguments.row:
-    y_text, nets = row.split(":")
+    y_text, x_text, nets = row.split(":")
     y = float(y_text)
     nets = nets.split(",")
+    if not arguments.edge <= y <= height - arguments.edge:
+        sys.exit(f"FAIL bumps: the row at y {y:.2f} um is within {arguments.edge} um of the die's edge")
     column = 0
-    x = arguments.first
-    while x < width:
+    x = float(x_text)
+    if x < arguments.edge:
+        sys.exit(f"FAIL bumps: the row at y {y:.2f} um begins within {arguments.edge} um of the die's edge")
+    while x <= width - arguments.edge:
         name = nets[column % len(nets)]
         if name not in straps:
             sys.exit(f"FAIL bumps: no M9 strap of {name}")
         strap = min(straps[name], key=lambda position: abs(position / units - x)) / units
+        if abs(strap - x) > arguments.pad / 2:
+            sys.exit(f"FAIL bumps: the {name} bump at x {x:.1f}, y {y:.2f} um has no {name} strap under its pad "
+                     f"(the nearest is at x {strap:.3f} um)")
         for offset in (-arguments.points, 0.0, arguments.points):
             sources.setdefault(name, []).append((strap, y + offset))
         column += 1

@@ -35,6 +35,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 if {$propagated} {
   set_propagated_clock [all_clocks]
+  if {[info commands at_mean_arrival] ne ""} {
+    source scripts/port_reference.tcl
+  }
 }
 if {[info exists ::env(CHECK_SPOIL)]} {
   source $::env(CHECK_SPOIL)
@@ -51,7 +54,7 @@ set hold [worst_slack -min]
 puts [format "%-9s %-4s all paths           setup %8.1f  hold %8.1f" $mode $corner $setup $hold]
 foreach {check slack delay} [list setup $setup max hold $hold min] {
   if {$slack < 0} {
-    set path [lindex [find_timing_paths -path_delay $delay] 0]
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
     fail [format "%s %s: %s slack %.1f ps from %s to %s" $mode $corner $check $slack \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }

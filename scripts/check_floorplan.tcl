@@ -18,7 +18,9 @@ proc settings {file} {
   set values {}
   set stream [open $file]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+      set values [dict merge $values [settings $included]]
+    } elseif {[regexp {^\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set values $name $value
     }
   }
@@ -89,7 +91,38 @@ proc on_edge {name edge} {
   switch $edge {
     north { expr {[$box yMax] == [$::die yMax]} }
     south { expr {[$box yMin] == [$::die yMin]} }
+    east { expr {[$box xMax] == [$::die xMax]} }
+    west { expr {[$box xMin] == [$::die xMin]} }
   }
+}
+
+proc edge_of {name} {
+  foreach edge {north south east west} {
+    if {[on_edge $name $edge]} { return $edge }
+  }
+  return inside
+}
+
+proc pin_y {name} {
+  set box [pin_box $name]
+  um [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# a port on one of the edges given, and within a span of y where one is given
+proc edge_rule {name edges {span {}}} {
+  set edge [edge_of $name]
+  if {$edge eq "inside"} {
+    fail "pins: $name is on no edge"
+    return
+  }
+  if {$edge ni $edges} {
+    fail "pins: $name is on the $edge edge, not the [join $edges { or }]"
+    return
+  }
+  if {[llength $span] && ([pin_y $name] < [lindex $span 0] || [pin_y $name] > [lindex $span 1])} {
+    fail [format "pins: %s at y = %.2f um is outside the strip, %.2f to %.2f um" $name [pin_y $name] {*}$span]
+  }
+  return $edge
 }
 
 # nets reached from a net through buffers and inverters, with the pins where they end
@@ -377,7 +410,7 @@ if {$level eq "tse_tile"} {
   note "pins: [llength [$block getBTerms]] ports checked for side, layer and lane"
 }
 
-if {$level eq "tse_top"} {
+if {$level in {tse_top tse_top_two_row}} {
   set tiles {}
   set memories {}
   foreach inst [$block getInsts] {
@@ -386,7 +419,9 @@ if {$level eq "tse_top"} {
     if {[regexp {^u_tile([0-9])$} $name -> chain]} { dict set tiles $chain $inst }
     if {[string match fakeram* [[$inst getMaster] getName]]} { lappend memories $inst }
   }
+}
 
+if {$level eq "tse_top"} {
   foreach port [$block getBTerms] {
     set name [$port getName]
     if {[$port getSigType] in {POWER GROUND}} continue
@@ -428,7 +463,172 @@ if {$level eq "tse_top"} {
     set previous $tile
   }
   note "channels: tiles in chain order with channels of at most 12 um"
+}
 
+if {$level eq "tse_top_two_row"} {
+  set margin [setting TOP_MARGIN]
+  set band [setting SOUTH_BAND]
+  # A channel narrower than the halos of both its tiles has no row for the
+  # top's buffers.
+  set channel_min [expr {2 * [setting MACRO_ROWS_HALO_X]}]
+
+  # four tiles a row, the south row over its band, the north row mirrored under its own
+  set strip_bottom -1e9
+  set strip_top 1e9
+  foreach {row chains orient} {south {0 1 2 3} R0 north {4 5 6 7} MX} {
+    set previous NULL
+    foreach chain $chains {
+      if {![dict exists $tiles $chain]} {
+        fail "macros: u_tile$chain is missing"
+        continue
+      }
+      set tile [dict get $tiles $chain]
+      set box [$tile getBBox]
+      if {[$tile getOrient] ne $orient} { fail "macros: u_tile$chain is [$tile getOrient], not $orient" }
+      if {$row eq "south"} {
+        set gap [um [expr {[$box yMin] - [$die yMin]}]]
+        set strip_bottom [expr {max($strip_bottom, [um [$box yMax]])}]
+      } else {
+        set gap [um [expr {[$die yMax] - [$box yMax]}]]
+        set strip_top [expr {min($strip_top, [um [$box yMin]])}]
+      }
+      if {abs($gap - $margin - $band) > 0.005} {
+        fail [format "macros: u_tile%d is %.3f um from the %s edge, not the margin and band of %.3f um" \
+          $chain $gap $row [expr {$margin + $band}]]
+      }
+      if {$previous ne "NULL"} {
+        set channel [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
+        if {$channel < $channel_min || $channel > 12.0} {
+          fail [format "channels: %.2f um between u_tile%d and u_tile%d, not %.2f to 12 um" \
+            $channel [expr {$chain - 1}] $chain $channel_min]
+        }
+      }
+      set previous $tile
+    }
+  }
+  note [format "channels: two rows of four tiles in chain order, channels of %.2f to 12 um, strip %.2f um" \
+    $channel_min [expr {$strip_top - $strip_bottom}]]
+
+  # The outline follows from the tile: four tiles with their channels across,
+  # and two rows with their bands around the 5:1 top's strip.
+  set tile_master [[ord::get_db] findMaster tse_tile]
+  set tile_width [um [$tile_master getWidth]]
+  set tile_height [um [$tile_master getHeight]]
+  set channel [setting CHANNEL_WIDTH]
+  set one_row [expr {2 * $margin + 8 * $tile_width + 7 * $channel}]
+  set strip [expr {1.08 * ceil($one_row / [setting TOP_ASPECT] / 1.08) - 2 * $margin - $band - $tile_height}]
+  set width [expr {2 * $margin + 4 * $tile_width + 3 * $channel}]
+  set height [expr {2 * ($margin + $band + $tile_height) + $strip}]
+  set area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
+  set stream [open signoff/$level.limits.toml]
+  set limits [read $stream]
+  close $stream
+  if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits -> area_limit]} {
+    error "the die area's ceiling is missing in signoff/$level.limits.toml"
+  }
+  if {abs([um [$die dx]] - $width) > 0.001 || abs([um [$die dy]] - $height) > 0.001} {
+    fail [format "outline: %.3f x %.3f um, the tile gives %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $width $height]
+  }
+  if {$area > $area_limit} {
+    fail [format "outline: %.1f um2, above the ceiling of %.0f um2" $area $area_limit]
+  }
+  if {abs($aspect - 1.5) > 0.1} {
+    fail [format "outline: aspect %.2f, not near 1.5" $aspect]
+  }
+  note [format "outline: %.3f x %.3f um, %.1f um2 of at most %.0f, aspect %.2f" \
+    [um [$die dx]] [um [$die dy]] $area $area_limit $aspect]
+
+  set lanes {}
+  set test_edges {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {$name eq "clk_tx"} {
+      if {![on_edge $name south] || abs([pin_x $name] - [um [$die xCenter]]) > 0.01 * [um [$die dx]]} {
+        fail "pins: clk_tx is not at the south edge centre"
+      }
+    } elseif {[regexp {^dac([0-7])_data\[([0-9]+)\]$} $name -> chain bit]} {
+      set row [expr {$chain < 4 ? "south" : "north"}]
+      edge_rule $name $row
+      set tile_pin [[dict get $tiles $chain] findITerm "samples\[$bit\]"]
+      set box [$tile_pin getBBox]
+      if {abs([pin_x $name] - [um [expr {([$box xMin] + [$box xMax]) / 2}]]) > 0.05} {
+        fail "pins: $name is not [expr {$row eq "south" ? "under" : "over"}] samples\[$bit\] of u_tile$chain"
+      }
+      dict lappend lanes $chain [pin_x $name]
+    } elseif {[regexp {^(ahb_.*|hclk|hresetn|tx_resetn|irq|pwr_tx_req|pwr_tx_good)$} $name]} {
+      edge_rule $name west [list $strip_bottom $strip_top]
+    } elseif {[regexp {^(mac|sts)_} $name]} {
+      edge_rule $name east [list $strip_bottom $strip_top]
+    } elseif {[regexp {^(scan_en|test_mode|scan_in\[[0-9]+\]|scan_out\[[0-9]+\])$} $name]} {
+      set edge [edge_rule $name {west east}]
+      if {$edge ne ""} { dict lappend test_edges $edge $name }
+    } else {
+      fail "pins: $name has no side in the floorplan"
+    }
+  }
+
+  # each edge's DAC lanes in chain order, west to east
+  foreach {edge chains} {south {0 1 2 3} north {4 5 6 7}} {
+    set east_end -1e9
+    foreach chain $chains {
+      if {![dict exists $lanes $chain]} {
+        fail "pins: chain $chain has no DAC lane"
+        continue
+      }
+      set xs [dict get $lanes $chain]
+      if {[tcl::mathfunc::min {*}$xs] <= $east_end} {
+        fail "pins: dac${chain}_data is not east of the lanes before it on the $edge edge"
+      }
+      set east_end [tcl::mathfunc::max {*}$xs]
+    }
+  }
+  note "pins: [llength [$block getBTerms]] ports checked for side, chain and lane"
+  set sides {}
+  dict for {edge names} $test_edges {
+    set named [lmap name $names { expr {$name in {scan_en test_mode} ? $name : [continue]} }]
+    lappend sides "[llength $names] on the $edge edge[expr {[llength $named] ? " with [join $named { and }]" : ""}]"
+  }
+  note "pins: test ports [join $sides {, }]"
+
+  # SRAMs in the strip
+  foreach memory $memories {
+    set box [$memory getBBox]
+    if {[um [$box yMin]] < $strip_bottom || [um [$box yMax]] > $strip_top} {
+      fail "macros: [plain [$memory getName]] is outside the strip"
+    }
+  }
+
+  # The spares go in after the tree, from their table, and only into the
+  # strip, because the bands and channels hold the DAC registers and clamps.
+  if {![info exists ::env(CHECK_SPARES)] || ![file readable $::env(CHECK_SPARES)]} {
+    fail "spares: no spare table [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : {}}]"
+  } else {
+    set stream [open $::env(CHECK_SPARES)]
+    gets $stream
+    set spares 0
+    set groups {}
+    set outside {}
+    while {[gets $stream line] >= 0} {
+      lassign [split $line \t] name master kind group x y
+      set height [um [[[ord::get_db] findMaster $master] getHeight]]
+      if {$y < $strip_bottom || $y + $height > $strip_top} { lappend outside $name }
+      incr spares
+      dict set groups $group 1
+    }
+    close $stream
+    if {!$spares} {
+      fail "spares: the table $::env(CHECK_SPARES) lists no cells"
+    } elseif {[llength $outside]} {
+      fail "spares: [llength $outside] of $spares spare cells lie outside the strip, such as [lindex $outside 0]"
+    } else {
+      note "spares: $spares cells in [dict size $groups] groups, all in the strip"
+    }
+  }
+}
+
+if {$level in {tse_top tse_top_two_row}} {
   # SRAMs as two mirrored pairs, pin edges facing the logic column between them
   set memories [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $memories]
   if {[llength $memories] != 4} {
@@ -469,7 +669,7 @@ if {$level eq "tse_top"} {
 
 # no clock buffer or port register in a macro halo
 
-if {$level eq "tse_top"} {
+if {$level in {tse_top tse_top_two_row}} {
   set halo_x [expr {[setting MACRO_ROWS_HALO_X] * $microns}]
   set halo_y [expr {[setting MACRO_ROWS_HALO_Y] * $microns}]
   set guarded {}

@@ -75,6 +75,9 @@ if {$routed} {
     read_spef -corner $corner $::env(CHECK_SPEF)
   }
   set_propagated_clock [all_clocks]
+  if {[info commands at_mean_arrival] ne ""} {
+    source scripts/port_reference.tcl
+  }
 }
 
 # unconstrained endpoints and other gaps; an endpoint or port that only a

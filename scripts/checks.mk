@@ -5,7 +5,25 @@ include scripts/upf.mk
 	check-flat-timing check-flat-timing-bad check-power check-power-bad check-vt check-vt-bad check-floorplan-placed check-cells \
 	check-equivalence check-equivalence-bad
 
-CHECKS := build/checks
+# The checks judge one top level at a time: tse_top, or its two-row
+# derivative, the same netlist in another layout. The derivative's results go
+# to folders of their own, so that the results of both stand side by side.
+TOP_LEVEL ?= tse_top
+TOP_LEVELS_CHECKED := tse_top tse_top_two_row
+$(if $(filter $(TOP_LEVELS_CHECKED),$(TOP_LEVEL)),,$(error TOP_LEVEL is $(TOP_LEVEL), not one of $(TOP_LEVELS_CHECKED)))
+
+# a level's layout results, where the Makefile names none
+TOP_RESULTS_OF = build/$(1)/results/asap7/$(1)/base
+TOP_FINAL_OF = build/$(1)/results/asap7/$(1)/eco
+$(foreach level,$(TOP_LEVELS_CHECKED),$(eval $(level)_RESULTS ?= $(call TOP_RESULTS_OF,$(level))) \
+	$(eval $(level)_FINAL ?= $(call TOP_FINAL_OF,$(level))) $(eval $(level)_MACRO_LIBS ?= $(TOP_MACRO_LIBS)))
+TOP_LEVEL_RESULTS := $($(TOP_LEVEL)_RESULTS)
+TOP_LEVEL_FINAL := $($(TOP_LEVEL)_FINAL)
+
+# an output folder of tse_top, or the derivative's inside it: $(call level_folder,FOLDER)
+level_folder = $(1)$(if $(filter-out tse_top,$(TOP_LEVEL)),/$(TOP_LEVEL))
+
+CHECKS := $(call level_folder,build/checks)
 CHECK_NETLISTS := $(CHECKS)/netlist
 CHECK_CELLS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
 CHECK_RAM_MODEL := tb/models/fakeram_256x64.sv
@@ -25,7 +43,7 @@ corner_libs = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_
 latest_odb = $(or $(firstword $(foreach odb,$(if $(2),$(2)/6_final.odb) $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb), \
 	$(shell test -f $(odb) && ! test $(odb) -ot $(1)/3_place.odb && echo $(odb)))),$(1)/3_place.odb)
 TILE_CHECK_ODB := $(call latest_odb,$(TILE_RESULTS),$(TILE_FINAL))
-TOP_CHECK_ODB := $(call latest_odb,$(TOP_RESULTS),$(TOP_FINAL))
+TOP_CHECK_ODB := $(call latest_odb,$(TOP_LEVEL_RESULTS),$(TOP_LEVEL_FINAL))
 
 # clocks stay ideal until both levels have their trees
 CHECK_CLOCK_TREE := $(if $(filter %/3_place.odb,$(TILE_CHECK_ODB) $(TOP_CHECK_ODB)),ideal,propagated)
@@ -51,6 +69,9 @@ signoff:
 	$(MAKE) -k checks || echo "the project's checks" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k checks-bad || echo "the project's checks on bad inputs" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k check-glitch check-glitch-bad || echo "the tile's glitch power" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k checks TOP_LEVEL=tse_top_two_row || echo "the project's checks on tse_top_two_row" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k checks-bad TOP_LEVEL=tse_top_two_row || echo "the project's checks on bad inputs, tse_top_two_row" >> $(CHECKS)/signoff.failed
+	$(MAKE) -k check-glitch check-glitch-bad TOP_LEVEL=tse_top_two_row || echo "the glitch power, tse_top_two_row" >> $(CHECKS)/signoff.failed
 	$(MAKE) -k ci-flow || echo "the flow's checks" >> $(CHECKS)/signoff.failed
 	test ! -s $(CHECKS)/signoff.failed || (echo "failed:"; cat $(CHECKS)/signoff.failed; false)
 
@@ -101,7 +122,7 @@ scan_top = $(SIMULATE) $(SIM_NETLIST) $(call sim_define,TOP_LEVEL) --top scan_sh
 check-scan: check-netlists $(CHECK_CELLS)
 	mkdir -p $(CHECKS)/scan
 	$(call spare_flops,$(CHECK_NETLISTS)/tse_tile.v,$(TILE_RESULTS)/spares.tsv)
-	$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_RESULTS)/spares.tsv)
+	$(call spare_flops,$(CHECK_NETLISTS)/tse_top.v,$(TOP_LEVEL_RESULTS)/spares.tsv)
 	$(call scan_tile,$(CHECK_NETLISTS)/tse_tile.v,$(CHECKS)/scan/tse_tile.log) || (tail -20 $(CHECKS)/scan/tse_tile.log; false)
 	grep '^SCAN PASS' $(CHECKS)/scan/tse_tile.log
 	$(call scan_top,$(CHECK_NETLISTS)/tse_tile.v,$(CHECK_NETLISTS)/tse_top.v,$(CHECKS)/scan/tse_top.log) \
@@ -113,7 +134,7 @@ check-scan: check-netlists $(CHECK_CELLS)
 check-scan-bad: check-netlists $(CHECK_CELLS)
 	mkdir -p $(CHECKS)/bad/scan
 	sed -f tests/cases/spare_flop_used.sed $(CHECK_NETLISTS)/tse_top.v > $(CHECKS)/bad/scan/spare_used.v
-	! $(call spare_flops,$(CHECKS)/bad/scan/spare_used.v,$(TOP_RESULTS)/spares.tsv) > $(CHECKS)/bad/scan/spare_used.log
+	! $(call spare_flops,$(CHECKS)/bad/scan/spare_used.v,$(TOP_LEVEL_RESULTS)/spares.tsv) > $(CHECKS)/bad/scan/spare_used.log
 	grep '^FAIL scan: spare flops in use' $(CHECKS)/bad/scan/spare_used.log
 	$(call export_netlist,tse_tile,$(TILE_CHECK_ODB),$(CHECKS)/bad/scan,tests/cases/scan_broken_chain.tcl)
 	! $(call scan_tile,$(CHECKS)/bad/scan/tse_tile.v,$(CHECKS)/bad/scan/tile_run.log)
@@ -233,8 +254,10 @@ check-power: check-netlists $(CHECK_CELLS)
 # The workload's power by level, unit and kind, from the power check's
 # netlists and activity, and the sign-off's report of the tile where a run of
 # its power check has left one (SIGNOFF_POWER, a sign-off output folder).
-BREAKDOWN := build/power_breakdown
+BREAKDOWN := $(call level_folder,build/power_breakdown)
 BREAKDOWN_LIBS = $(call corner_libs,TT) $(RAM_LIB)
+BREAKDOWN_INPUTS = --libs $(BREAKDOWN_LIBS) --table $(BREAKDOWN)/instances.tsv --groups $(BREAKDOWN)/groups.json \
+	--netlists $(CHECK_NETLISTS) --signoff $(BREAKDOWN)/signoff_tile/instances.tsv
 SIGNOFF_POWER ?= build/signoff/tse_tile
 
 .PHONY: power-breakdown
@@ -246,8 +269,8 @@ power-breakdown:
 	CHECK_NETLISTS=$(CHECK_NETLISTS) CHECK_OUT=$(CHECKS)/power CHECK_LIBS="$(BREAKDOWN_LIBS)" \
 		BREAKDOWN_OUT=$(BREAKDOWN) $(call check_session,scripts/power_breakdown.tcl) > $(BREAKDOWN)/power_breakdown.log 2>&1 || \
 		(tail -20 $(BREAKDOWN)/power_breakdown.log; false)
-	python3 scripts/power_breakdown.py --libs $(BREAKDOWN_LIBS) --out $(BREAKDOWN) > $(BREAKDOWN)/breakdown.txt || \
-		(tail -20 $(BREAKDOWN)/breakdown.txt; false)
+	python3 scripts/power_breakdown.py $(BREAKDOWN_INPUTS) --power-log $(CHECKS)/power/power.log --out $(BREAKDOWN) \
+		> $(BREAKDOWN)/breakdown.txt || (tail -20 $(BREAKDOWN)/breakdown.txt; false)
 	grep -A12 '^power by level' $(BREAKDOWN)/breakdown.txt
 	tail -4 $(BREAKDOWN)/breakdown.txt
 
@@ -255,7 +278,7 @@ power-breakdown:
 .PHONY: power-breakdown-bad
 power-breakdown-bad:
 	test -s $(BREAKDOWN)/instances.tsv
-	! python3 scripts/power_breakdown.py --libs $(BREAKDOWN_LIBS) --out $(BREAKDOWN)/bad \
+	! python3 scripts/power_breakdown.py $(BREAKDOWN_INPUTS) --out $(BREAKDOWN)/bad \
 		--power-log tests/cases/power_breakdown_wrong_total.log > $(BREAKDOWN)/bad.txt
 	grep '^FAIL the table does not add up to the power check' $(BREAKDOWN)/bad.txt
 
@@ -284,7 +307,7 @@ check-vt: check-netlists
 # the floorplan check on the placed levels, without the flow stages that check-floorplan asks for
 check-floorplan-placed:
 	$(call layout_session,tse_tile,scripts/check_floorplan.tcl,)
-	$(call layout_session,tse_top,scripts/check_floorplan.tcl,)
+	$(call layout_session,$(TOP_LEVEL),scripts/check_floorplan.tcl,)
 
 check-cells: check-vt check-floorplan-placed
 

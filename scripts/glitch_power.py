@@ -390,7 +390,7 @@ def report(arguments):
     out.append(f"FAIL {len(failures)} faults, see above" if failures else "check_glitch: pass")
 
     text = "\n".join(out) + "\n"
-    with open(os.path.join(folder, "glitch.txt"), "w") as stream:
+    with open(arguments.report or os.path.join(folder, "glitch.txt"), "w") as stream:
         stream.write(text)
     sys.stdout.write(text)
     return 1 if failures else 0
@@ -415,6 +415,7 @@ def main():
     whole.add_argument("--workload-scope", default="tse_tb/dut")
     whole.add_argument("--power-log", required=True)
     whole.add_argument("--target-mw", type=float, required=True)
+    whole.add_argument("--report")
     arguments = parser.parse_args()
     try:
         return check_run(arguments) if arguments.command == "run" else report(arguments)

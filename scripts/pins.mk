@@ -2,18 +2,24 @@
 
 PIN_TABLES := flow/pins
 PIN_STATED := $(PIN_TABLES)/stated_changes.txt
-PINS_BAD := build/pins/bad
+PINS_BAD := $(call level_folder,build/pins)/bad
 
 PINS_TILE_LEF ?= build/tse_tile/results/asap7/tse_tile/eco/tse_tile.lef
-PINS_TOP_LEF ?= build/tse_top/results/asap7/tse_top/eco/tse_top.lef
-PINS_TOP_DEF ?= build/tse_top/results/asap7/tse_top/eco/6_final.def
+PINS_TOP_LEF ?= $(TOP_LEVEL_FINAL)/tse_top.lef
+PINS_TOP_DEF ?= $(TOP_LEVEL_FINAL)/6_final.def
+
+# The derivative is held to its own table, written from its own layout, so no
+# change of it is stated. The stated changes name the module, tse_top, and
+# would let the derivative's outline and positions pass too.
+PINS_TOP_TABLE := $(PIN_TABLES)/$(TOP_LEVEL).tsv
+PINS_TOP_STATED := $(if $(filter tse_top,$(TOP_LEVEL)),--stated $(PIN_STATED))
 
 # both levels run before the result is taken, so that one failure does not hide the other
 check-pins:
 	python3 scripts/check_pins.py tse_tile --table $(PIN_TABLES)/tse_tile.tsv --lef $(PINS_TILE_LEF) \
 		--stated $(PIN_STATED); tile=$$?; \
-	python3 scripts/check_pins.py tse_top --table $(PIN_TABLES)/tse_top.tsv --lef $(PINS_TOP_LEF) \
-		--def $(PINS_TOP_DEF) --stated $(PIN_STATED); top=$$?; \
+	python3 scripts/check_pins.py tse_top --table $(PINS_TOP_TABLE) --lef $(PINS_TOP_LEF) \
+		--def $(PINS_TOP_DEF) $(PINS_TOP_STATED); top=$$?; \
 	test $$tile -eq 0 && test $$top -eq 0
 
 # the tile check on a copy: $(call pins_tile,TABLE,LEF,STATED,LOG)

@@ -335,3 +335,121 @@ The change (IRQ_STATUS bit 10) and the spare plan were then worked through with 
      - none
      - none
      - the sign-off's equiv and rtl checks of tse_tile and tse_top
+
+Release 3.0
+-----------
+
+The findings G1 to G3 come from the review of release 2.1 after its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - check-glitch's bound of 86.5 mW had never been seen to fail, because its bad input spoiled only the delay files.
+     - low
+     - check-glitch-bad also judges a copy of the power check's log whose workload figure is raised to 85.0 mW, below the power check's own bound and above 86.5 mW with the glitch power.
+     - make check-glitch-bad (glitch_workload_raised)
+   * - G2
+     - Review row R2 of release 2.1 rested on the specification alone: no run sent the rest of a keystream after hresetn.
+     - medium
+     - A directed test beside the reset sweep cuts a keystream with hresetn at five word positions and sends the rest, as a source that ignores the reset would. The rest is taken as a new keystream, its tlast sets KS_COMPLETE and bit 10 (irq with the enable), nothing from before the reset survives, and sts_tready is low through the reset, as the interface specification gives. Its bad input keeps the cut keystream's words through hresetn.
+     - make check-keystream-reset and check-keystream-reset-bad, in make checks, checks-bad and CI
+   * - G3
+     - The ECO's make file passed ECO_LAYERS := M2-M5, with a comment that the rewiring stays on M2 to M5, to a stage that read neither, while its run record said M2 to M7.
+     - low
+     - The interrupt is RTL in release 3.0, and the spare-cell ECO, its patches, configuration and make targets left main with it. Release 2.1 builds from its commit.
+     - none needed; release 2.1's record stands for its ECO
+
+The plan of the two-row top (plan, Two-row top (release 3.0)) was then read through concrete cases by a reviewer with no part in it, against the first routed layout of the level, its flow logs and a sign-off timing run, with timing queries of the reviewer's own at SS and FF, the project's flow, flat timing, floorplan and UPF checks run on copies, and a static drop solved as the sign-off solves it. The layout existed when the review was made, and its findings were mended in the flow before the release's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - hresetn on the west edge gates mac_tready and sts_tready on the east edge, 331 um apart, within 175 ps. With the repair's buffers and three buffer pairs turned into inverter pairs the path kept 21.4 ps at sign-off, but the flow's timing, which derates the ports' reference clock path, read -14.3 ps, so check-flow and check-flat-timing failed.
+     - high
+     - The pin plan of the statement of work stands. The last layout stage gives the path a chain of six inverters of its own across the die and moves the two gates beside their pins (FAR_PATHS, flow/tse_top/far_path.tcl).
+     - sign-off slack (output_setup/func/SS), check-flow and check-flat-timing on the two-row top
+   * - T2
+     - check-floorplan stopped on the two-row top, because it did not read the settings that the level's config.mk includes, and its pin, row and SRAM rules were tse_top's alone. Every database check judged tse_top alone.
+     - high
+     - check-floorplan reads included settings and has the two-row top's rules (north row MX, DAC pins of chains 4 to 7 on the north edge, the side pins inside the strip, the outline). Every project check runs on both tops (TOP_LEVEL), with its own pin table.
+     - make checks and checks-bad with TOP_LEVEL=tse_top_two_row, check-floorplan, check-floorplan-two-row-bad, check-pins
+   * - T3
+     - The strip row's east VDD_AO bump stood over a VDD_TX strap, and the bump script fed the VDD_AO strap 14.2 um away, which no ordinary pad reaches.
+     - medium
+     - Each row's columns start where its nets' M9 straps fall, and scripts/bump_sources.py fails when a pad does not cover a strap of its net. The strip row has three VDD_AO bumps.
+     - sign-off ir, make bump-sources-bad
+   * - T4
+     - The outer bump rows stand 8.54 um inside the die's edges, where the 5:1 top keeps 13.92 um.
+     - medium
+     - The bump script keeps each pad's centre at least 8 um (half a pad) inside the die. No package rule for the distance was available.
+     - make bump-sources-bad (the edge rule); open for the package's own rule
+   * - T5
+     - The trunk and spines are routed at the least width, not at the double width and spacing of their rule, and the trunk's slew at the north spine root is 111.6 ps at SS. The 5:1 top's spine is the same.
+     - medium
+     - Open. The sign-off's clock slew limit at register clock pins and its electrical limits pass at both tops.
+     - sign-off clocks and electrical
+   * - T6
+     - Four sample outputs of u_tile2 and u_tile3 meet always-on buffers before their clamp, and one clamp stands 88 um from its tile pin, so those buffers take a floating input while VDD_TX is off. Both tops have one buffer ahead of each scan output clamp.
+     - medium
+     - Open at both tops. The UPF check allows buffers between a tile output and its clamp.
+     - check-upf and check-isolation (outputs held, not the buffers' inputs)
+   * - T7
+     - The farthest north DAC register saw 212.0 ps against the 220 ps budget, and no target failed above the budget.
+     - low
+     - make clock-report fails when the routed insertion of either top exceeds 220 ps.
+     - make clock-report and clock-report-bad
+   * - T8
+     - The three LVT buffers that delay the south spine balance the rows at SS, but at FF the north row runs 19.5 ps behind the south.
+     - low
+     - Stated in the plan. Broadcast to tile keeps 31.2 ps of hold at FF.
+     - check-flat-timing on the two-row top
+   * - T9
+     - The tiles' scan inputs missed hold by 2.3 ps on the base layout, and the last stage closed it with hold buffers (14.0 ps at FF).
+     - low
+     - Stated in the plan.
+     - sign-off slack (hold/func/FF)
+   * - T10
+     - The broadcast registers of chains 0, 3, 4 and 7 stand between the SRAM pairs, 70 to 130 um from their tiles, not on their tiles' side of the strip, with at least 254.9 ps of setup.
+     - low
+     - The plan says where placement put them.
+     - sign-off slack, check-flow
+   * - T11
+     - The plan said that the tiles' rows align with the top's M4 tracks. Both rows lie half an M4 pitch off, which is harmless, because the top meets the tile on M5 and M6.
+     - low
+     - The plan no longer says so.
+     - check-flow (supply connection, router DRC), sign-off grid and lvs
+   * - T12
+     - No pin table or check covered the two-row top's new pin sides.
+     - low
+     - flow/pins/tse_top_two_row.tsv, written by the generator of the others, and check-pins against it.
+     - make check-pins TOP_LEVEL=tse_top_two_row
+   * - T13
+     - Spare groups 11 and 14 fall in the SRAM pairs' logic columns, where routing is tightest, and have no flops.
+     - low
+     - Open. The targets are the 5:1 top's, found by query.
+     - check-scan's spare table check
+   * - T14
+     - Chains 32 to 35 hold 1,345, 1,345, 784 and 784 flops, each on one clock and supply.
+     - none
+     - none
+     - check-scan on the two-row top
+   * - T15
+     - check_flat_timing named the first path that the timer returned, not the worst.
+     - low
+     - It names the worst path of all groups.
+     - check-flat-timing
+

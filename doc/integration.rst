@@ -1,9 +1,101 @@
 Augershell-TSE integration notes
 ================================
 
-tse_top is delivered as one hard block of 668.304 x 133.92 um. The eight FIR tiles (tse_tile, u_tile0 to u_tile7) and the four keystream SRAMs (u_sts_ram0 to u_sts_ram3) are placed inside it and are not seen by the chip. The block takes three supplies: VDD_AO for the always-on logic and the SRAMs, VDD_TX for the tiles, which the PMIC switches off between ranging sessions, and a VSS common to both. Every signal pin is on M5 on the north or the south edge, and the supply pins are M9 straps over the whole block. The ports, registers, power sequence and resets are specified in the interface specification, and the floorplan, clocks and power grid are derived in the plan.
+tse_top is delivered as one hard block of 668.304 x 133.92 um, and its two-row derivative tse_top_two_row as one of 331.344 x 217.08 um (section Two-row top), the same design in another outline. The eight FIR tiles (tse_tile, u_tile0 to u_tile7) and the four keystream SRAMs (u_sts_ram0 to u_sts_ram3) are placed inside it and are not seen by the chip. The block takes three supplies: VDD_AO for the always-on logic and the SRAMs, VDD_TX for the tiles, which the PMIC switches off between ranging sessions, and a VSS common to both. Every signal pin of tse_top is on M5 on the north or the south edge, and the supply pins are M9 straps over the whole block. The ports, registers, power sequence and resets are specified in the interface specification, and the floorplan, clocks and power grid are derived in the plan.
 
-The figures below come from the clean run of release 2.0 (``make signoff`` on a fresh clone of commit f95496b, recorded in the run record Clean run of release 2.0), which gave SIGNOFF PASS at both levels and passed every project check, except those of the next section, which come from the clean run of release 2.1. The outline, the placements and every pin position are those of the final layouts of both levels, and release 2.1 keeps them. Each table names the check that gave its figures.
+The figures below come from the clean run of release 2.0 (``make signoff`` on a fresh clone of commit f95496b, recorded in the run record Clean run of release 2.0), which gave SIGNOFF PASS at both levels and passed every project check, except those of the sections on releases 2.1 and 3.0 and on the two-row top, which name their runs. The outline, the placements and every pin position are those of the final layouts of both levels, and release 2.1 keeps them. Each table names the check that gave its figures.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 takes IRQ_STATUS and IRQ_ENABLE bit 10 (KS_COMPLETE) into the RTL, and adds a second outline of the top. The function is that of release 2.1. tse_top keeps its outline, ports, pins and pin order, supplies, bumps, timing modes, port budgets and exceptions, and is laid out again from the RTL with its spares. The tile is that of release 2.1, unchanged.
+
+The two registers of bit 10 are now ordinary scan flops in the hclk chains, so nothing is masked in scan tests: irq and ahb_hrdata[10] are compared like every other output. Chains 34 and 35 hold 784 flops each (783 in release 2.1), and the test patterns must be generated again for both outlines.
+
+tse_top_two_row is the same block in an outline of 331.344 x 217.08 um for a module whose antennas sit on two sides (next section). It has the same RTL, gate-level function, ports, registers, clocks, modes, port budgets, UPF and scan ports as tse_top, and only its pins' places, bumps and layout differ. ``make handoff`` writes the tile and both tops into build/handoff/tse_tile, build/handoff/tse_top and build/handoff/tse_top_two_row. The derivative's files carry the design's name, tse_top.
+
+Two-row top
+-----------
+
+The figures of this section come from the layout of the two-row top built from commit 1038ea7, signed off by the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - position and size (um)
+     - note
+   * - tse_top_two_row
+     - 331.344 x 217.08 (71,928 um2), core inset 2.16
+     - aspect 1.53 to 1
+   * - u_tile0 to u_tile3
+     - at (2.16 + 84.24 c, 7.56), R0
+     - south row, channels of 9.936
+   * - u_tile4 to u_tile7
+     - at (2.16 + 84.24 (c - 4), 131.76), MX (mirrored about the horizontal axis)
+     - north row; inputs face the strip, samples and clk_tx face the north edge, lanes west to east
+   * - south band, north band
+     - y 2.16 to 7.56 and 209.52 to 214.92
+     - each row's tile and DAC clock gates, clamps, DAC registers and spine
+   * - strip
+     - y 85.32 to 131.76
+     - port logic, packet logic, SRAMs
+   * - u_sts_ram0 to u_sts_ram3
+     - 16.72 x 42 each, at (54.432, 87.504) MY, (91.584, 87.504) R0, (222.912, 87.504) MY, (260.064, 87.504) R0
+     - fakeram_256x64
+
+The tile's views serve both orientations unchanged. Routing layers and the abstract's obstructions are those of tse_top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, from west or south
+     - layer and pitch
+   * - south
+     - dac0_data to dac3_data, each chain under its tile (x 3.612 to 74.988, 87.852 to 159.228, 172.092 to 243.468 and 256.332 to 327.708); clk_tx at x 165.660
+     - M5, 0.024 x 0.384 um, centres at y 0.192; 14 pins of a lane at 0.288, lanes 4.644 apart
+   * - north
+     - dac4_data to dac7_data over their tiles, at the same x as chains 0 to 3
+     - M5, centres at y 216.888, as the south edge
+   * - west
+     - scan ports of chains 0 to 7 (y 95.100 to 97.980), scan_en, test_mode, scan ports 32 and 33, hclk (99.324), hresetn, tx_resetn, pwr_tx_req, pwr_tx_good, irq, AHB-Lite (ahb_hsel at 100.476 to ahb_hresp at 118.908, in the order of the port list), scan ports of chains 16 to 23 (119.100 to 121.980)
+     - M4, 0.384 x 0.024 um, centres at x 0.192, 0.192 apart
+   * - east
+     - scan ports of chains 8 to 15 (y 95.388 to 98.268), scan ports 34 and 35, MAC stream (mac_tdata at 99.228 to mac_tready at 105.756), STS keystream (sts_tdata at 105.948 to sts_tready at 118.620), scan ports of chains 24 to 31 (118.812 to 121.692)
+     - M4, centres at x 331.152, 0.192 apart
+
+Each scan_in[i] stands just below its scan_out[i]. flow/pins/tse_top_two_row.tsv lists every pin with its layer, side and position.
+
+hresetn on the west edge reaches mac_tready and sts_tready on the east edge in one combinational path (both fall in the first cycle of hresetn), so the chip must meet the AHB-Lite budget at hresetn and the stream budget at both tready outputs, as for tse_top; the block keeps the rest, 175 ps, for its 331 um.
+
+Bumps stand at 50 um pitch in five rows, each pad (16 um) over an M9 strap of its net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (y, um)
+     - over
+     - bumps (x of the strap fed, um)
+   * - 8.54
+     - south tiles
+     - VDD_TX 24.16, 124.16, 224.16; VSS 77.492, 177.492, 277.492
+   * - 58.54
+     - south tiles
+     - VSS 37.492, 137.492, 237.492; VDD_TX 84.16, 184.16, 284.16
+   * - 108.54
+     - strip
+     - VSS 17.492, 117.492, 217.492; VDD_AO 70.826, 170.826, 270.826
+   * - 158.54
+     - north tiles
+     - as the row at 58.54
+   * - 208.54
+     - north tiles
+     - as the row at 8.54
+
+The grid is that of tse_top, row by row: M9 straps of VDD_TX, VDD_AO and VSS every 20 um across the die (x 4.16, 10.826 and 17.492 + 20 n), M8 pairs of VDD_TX and VSS over each tile row and of VDD_AO and VSS over the strip, and one M8 VDD_AO strap along each band, which takes VDD_AO from the strip's bumps over the M9 straps. The sign-off's static drop with these bumps is given in the README.
+
+clk_tx enters at the south centre, with the same budget and driver as at tse_top. Its trunk runs up the centre channels to the strip and on to the north band, and the south spine is delayed so that both rows' tiles see the same clock at SS (plan, Two-row top). hclk enters on the west edge. Scan works as at tse_top: the same 36 chains and lengths (4c to 4c + 3 through the clamps of tile c, 32 and 33 on clk_tx from the north band to the south band, 34 and 35 on hclk), only their ports stand on the side edges as above. The sign-off's power of the block in its workload is 61.59 mW with tiles and SRAMs (tse_top 61.50 mW), and the standard-cell power, idle share and SLVT share are in the README.
 
 Changes in release 2.1
 ----------------------

@@ -483,3 +483,84 @@ The groups are placed after the clock tree and its repair, at the end of that st
 The top's spares stay in the north strip, because the south band and the channels hold the DAC registers and the clamps, whose timing needs the room. Late changes are expected in the register file, the sequencer, the power controller and the queue at the top, and in the tile beside the phase select and the coefficient writes, so those places get groups of their own. Every level keeps spares of every kind within one group's reach of those places.
 
 A change is mapped onto the spares by the ECO stage (run record Spare-cell ECO of release 2.1). The stage finds the change's cones by comparing the routed base with the patched RTL's synthesis and maps them onto the spare kinds alone. Each gate then takes the nearest free spare of its kind within 50 um, and where none is left within that radius it is rebuilt from NAND2 and inverter spares that all lie within it. Failing both, it takes the nearest spare of its kind at any distance, and, with its kind used up, NAND2 and inverters at any distance. A flop takes only a spare flop on a leaf of its own clock. The record of each change says which of these it needed, and the mix above is corrected for later releases where it fell short. The AO22 stands for a multiplexer in data logic only. It can glitch when its select changes, so it is not used to select a clock, a reset or test_mode.
+
+Two-row top (release 3.0)
+-------------------------
+
+tse_top_two_row is a second outline of the same top for a module whose antennas sit on two sides: the RTL, netlist, constraints and modes of tse_top, with the DAC lanes on the south and north edges. It is built by the 5:1 top's flow with the settings of its own level (flow/tse_top_two_row/config.mk) and a pin script of its own. The scripts of the top find the tile rows, their DAC bands and the strip in the database (flow/tse_top/rows.tcl), so that no number of either outline is written twice. The tile is the same partition, with the same views, in both outlines.
+
+Outline
+~~~~~~~
+
+The strip holds the same logic as the 5:1 top's strip and keeps its height, 46.44 um, which the 5:1 outline derives (133.92 um less the margins, the south band and the tile). With four tiles across, three channels of 9.936 um and the margins of 2.16 um, the width is 2 x 2.16 + 4 x 74.304 + 3 x 9.936 = 331.344 um. Two rows of tiles with their 5.4 um bands, the strip and the margins give 2 x 2.16 + 2 x (5.4 + 77.76) + 46.44 = 217.08 um. The die is 71,928 um2, 20% less than the 5:1 top's 89,499 um2, at 1.53 to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - y (um)
+     - contents
+   * - south band
+     - 2.16 to 7.56
+     - chains 0 to 3: tile and DAC clock gates, clamps, DAC registers, the south spine
+   * - south row
+     - 7.56 to 85.32
+     - u_tile0 to u_tile3, R0, at x 2.16, 86.4, 170.64 and 254.88
+   * - strip
+     - 85.32 to 131.76
+     - the SRAM pairs, the packet logic, the ports' registers, the broadcast registers, the landing of the trunk
+   * - north row
+     - 131.76 to 209.52
+     - u_tile4 to u_tile7, MX, at the same x
+   * - north band
+     - 209.52 to 214.92
+     - chains 4 to 7, as the south band
+
+The north row is mirrored about its horizontal axis (MX), so that each tile's broadcast inputs and scan inputs face the strip and its samples, clock pin and scan outputs face the north band, and its 16 lanes still run west to east in lane order. Mirroring keeps every pin's x, so the M5 pins stay on the top's tracks, and the tile's height of 288 rows keeps it on the top's rows. The top meets the tile on M5 and M6 alone, so the half M4 pitch by which both rows lie off the top's M4 grid does not matter. The tile's supply pins are its M6 straps, which the top's M7 straps cross in either orientation (196 VDD_TX and 182 VSS vias a tile in both rows).
+
+The SRAM pairs stand in the middle of the strip (y 87.504 to 129.504 um) over the channels beside the centre one, one tile pitch (84.24 um) either side of the centre: x 54.432 to 108.304 um and 222.912 to 276.784 um, each a mirrored SRAM (MY), the 20.304 um column of keystream buffer logic and an SRAM (R0). That leaves the middle of each tile's north or south edge free, where its 24 broadcast inputs stand, and the centre channel free for the trunk. Each chain's broadcast register is placed by the placer, on the side of the strip that faces its tile, except those of chains 0, 3, 4 and 7, which it puts between the SRAM pairs, 70 to 130 um from their tiles, with at least 254.9 ps of setup in hand.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer, pitch
+   * - south
+     - dac0_data to dac3_data (896), each straight under its tile's samples pin; clk_tx at the centre (x 165.660 um, on the nearest M5 track)
+     - M5, 14 lanes a group at 0.288 um (six tracks), groups 4.644 um apart
+   * - north
+     - dac4_data to dac7_data (896), each straight over its tile's samples pin
+     - M5, as the south edge
+   * - west
+     - from the south: scan_in and scan_out of chains 0 to 7 (tiles 0 and 1), scan_en, test_mode, scan ports 32 and 33, hclk, hresetn, tx_resetn, pwr_tx_req, pwr_tx_good, irq, AHB-Lite (97), scan ports of chains 16 to 23 (tiles 4 and 5); 141 pins
+     - M4, 0.192 um (four tracks), 27.07 um centred on the strip (y 95.0 to 122.1 um)
+   * - east
+     - from the south: scan ports of chains 8 to 15 (tiles 2 and 3), scan ports 34 and 35, the MAC stream (35), the STS keystream (67), scan ports of chains 24 to 31 (tiles 6 and 7); 138 pins
+     - M4, 0.192 um, 26.50 um centred on the strip
+
+Each edge keeps chain order west to east, and the side edges carry everything but the DAC lanes and clk_tx. The scan ports stand on the side edge nearer their tiles, those of the south row below the interfaces and those of the north row above them, because a scan input goes to its tile's edge at the strip and a scan output comes from its clamp in the band. scan_en and test_mode stand with the top's own chains on the west edge, beside hclk. With 141 pins the west edge needs 27.07 um of the strip's 46.44 um at four M4 tracks a pin, so the pitch can stay at the 5:1 top's.
+
+hresetn on the west edge gates mac_tready and sts_tready on the east edge in one combinational path (tready is low in the first cycle of hresetn), and the AHB-Lite and stream budgets leave that path 2.5 - 1.25 - 1.0 - 0.075 = 0.175 ns. It crosses 331 um. The repair builds it of six buffers and the gate, about 185 ps, because the flow derates the clock path of the ports' reference, which the sign-off does not, and so reads it about 35 ps late. The last layout stage therefore turns each two buffers in a row on the worst path to either output into two inverters, which take less time than the buffers that they replace (ECO_PORTS, flow/eco.tcl).
+
+Supply
+~~~~~~
+
+Bumps are at 50 um pitch in five rows symmetric about the strip's centre (y 108.54 um): two over each tile row with VDD_TX and VSS (y 8.54 and 58.54, 158.54 and 208.54 um) and one over the strip with VSS and VDD_AO (y 108.54 um). The nets take turns along a row and from row to row, and each row's columns start where its nets' M9 straps fall (x 25 or 35 um), so that every 16 um pad covers a strap of its net, and every pad's centre stays 8 um inside the die. scripts/bump_sources.py writes them from the floorplan for the sign-off and fails on a pad without a strap of its net: 30 bumps, 3 of VDD_AO (x 70.8, 170.8 and 270.8 um), 12 of VDD_TX and 15 of VSS. The grid is the 5:1 top's, row by row: M8 pairs of VDD_TX and VSS over each tile row, of VDD_AO and VSS over the strip, one VDD_AO strap along each band, and M9 straps of all three nets every 20 um across the die. Each band gets VDD_AO from the strip's bumps over the M9 VDD_AO straps, about 100 um to either band, as the 5:1 top's south band does over 110 um. The top's share of the drop is 1.8% on every rail.
+
+Clock
+~~~~~
+
+clk_tx enters at the centre of the south edge. The south spine's root (BUFx16f) hangs on the pin and feeds a buffer for each pair of chains (BUFx12f), whose four gates (tile and DAC gate of each chain) hang on it, as in the 5:1 top. The trunk (BUFx12f) also hangs on the pin and runs up the centre channel of the south row to the landing in the strip and on up the centre channel of the north row to the north spine's root (BUFx16f) in the north band, which feeds that band's pairs in the same way. Spine and trunk are at double width and spacing. The north row hangs behind the trunk, about 57 ps later than the south at the tree stage, so the south spine is delayed at its root (three BUFx2) until its tiles' clock pins see the north row's arrival at SS. Both rows' tiles then meet the strip's registers, which are balanced to their latency as in the 5:1 top. The delay buffers do not track the trunk's wire across corners, so at FF the north row runs about 19.5 ps behind the south, which the broadcast-to-tile path takes with 31.2 ps of hold in hand. Hold into the tiles' scan inputs is repaired on the routed top, as in the 5:1 top.
+
+The DAC budget is derived as for the 5:1 top: 667.7 ps less 20.0 ps of uncertainty and 300 ps of output delay leaves 347.7 ps, about 331 ps after the 5% derate, for insertion, clock to output and the port buffer, and with about 73 ps of clock to output and 33 ps for the port buffer the insertion to the farthest DAC register is again 220 ps at SS. The farthest north register lies about 380 um of route from the pin (south band to the strip 83 um, strip to the north band 125 um, north spine to the outer pair 84 um, and the lane), against about 334 um in the 5:1 top, but the north band has one spine level fewer than the 5:1 top's (root and pairs, no halves), so its insertion stays within the budget. The south band is delayed to the north row, so both bands come out at about the same insertion. Hold at the DAC ports holds at FF, with 0 ps of output hold budget and 8 ps of uncertainty against well over 100 ps of insertion and clock to output.
+
+hclk enters on the west edge beside the strip, and its root buffer stands in the strip's middle, 3 um under its top, as in the 5:1 top.
+
+Scan, spares, power and area
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location as in the 5:1 top: two clk_tx chains (32 and 33, 1,345 flops each) that begin and end in the DAC bands and two hclk chains (34 and 35, 784 flops each); the tiles' chains run through their clamps to the side edges. The spare groups follow the plan of release 2.1 by query: 16 groups in the strip alone, four at the register file, two each at the sequencer, the power controller and the queue, and six along the strip, none in the bands or the channels, whose DAC registers and clamps need the room.

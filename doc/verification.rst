@@ -102,9 +102,9 @@ Runs
      - F5, P4
      - bad cases drain_dac_not_cleared and drain_write_lost
    * - test=ks_irq
-     - Release 2.1's patched bench only, in the entry test=ahb+ks_irq. IRQ_STATUS bit 10 and STATUS.KS_COMPLETE read with the address phase at the tlast's edge and at the edge before, irq low in the tlast's cycle and high in the next, irq with only bit 10 enabled and low with every other enable or none, W1C of the other bits and of bit 10, a clearing write at the tlast's edge (the bit stays) and an edge later (it clears), no bit for an overflowing keystream or for a keystream cut by tx_resetn and dropped to its tlast, tx_resetn keeping both bits and hresetn clearing both, each followed by an access in the first cycle after the reset, and bits 31:11 reading zero. The other runs accept KS_COMPLETE only after a tlast taken since the last event check.
+     - In the entry test=ahb+ks_irq (release 2.1's patched bench; the bench of release 3.0). IRQ_STATUS bit 10 and STATUS.KS_COMPLETE read with the address phase at the tlast's edge and at the edge before, irq low in the tlast's cycle and high in the next, irq with only bit 10 enabled and low with every other enable or none, W1C of the other bits and of bit 10, a clearing write at the tlast's edge (the bit stays) and an edge later (it clears), no bit for an overflowing keystream or for a keystream cut by tx_resetn and dropped to its tlast, tx_resetn keeping both bits and hresetn clearing both, each followed by an access in the first cycle after the reset, and bits 31:11 reading zero. The other runs accept KS_COMPLETE only after a tlast taken since the last event check.
      - R1, R3, R4, R12
-     - bad cases ks_irq_never_set, ks_irq_clear_wins, ks_irq_enable_ignored and ks_irq_kept_by_hresetn in make bench-bad-irq
+     - bad cases ks_irq_never_set, ks_irq_clear_wins, ks_irq_enable_ignored and ks_irq_kept_by_hresetn in make bench-bad
    * - test=chains
      - From release 1.1 (see Chain enables). CHAINS reset value and field, writes refused directly behind START and while BUSY, each chain out alone, chains 0, 2, 5 and 7 out, every chain out with both streams used, chain 2 reloaded while out. Chain 0 out in a packet cut by hresetn and in a packet in which the rail is lost and restored, then back in. CHAINS after hresetn (0xFF) and tx_resetn (kept).
      - E1, E6
@@ -145,7 +145,7 @@ Three bad cases in tests/cases are sed edits of the RTL, which ``make bench-bad`
      - the broadcast registers of a chain that is out follow the chips
      - fails on chain 0 in the packet after each case above, with ``chains, chain 0 back in after the abort: dac0 has 13 mismatching cycles`` and ``chains, chain 0 back in after the restored rail: dac0 has 18 mismatching cycles``, nonzero from TS_FIRST+3. Seeds 1 to 4 fail in both places.
 
-The sign-off's configuration of the top (designs/tse_top.json) has twelve runs, the most that it takes. From release 1.1 it drops test=resets,seed=2 and adds test=chains, while ``make bench`` still runs all thirteen. From release 2.1 an entry can name several tests joined by +, each starting from a fresh reset of both domains, so test=drain shares the entry test=chains+drain and the patched bench's test=ks_irq the entry test=ahb+ks_irq.
+The sign-off's configuration of the top (designs/tse_top.json) has twelve runs, the most that it takes. From release 1.1 it drops test=resets,seed=2 and adds test=chains, while ``make bench`` still runs all thirteen. From release 2.1 an entry can name several tests joined by +, each starting from a fresh reset of both domains, so test=drain shares the entry test=chains+drain and test=ks_irq the entry test=ahb+ks_irq.
 
 Reset across a START's crossing
 -------------------------------
@@ -153,6 +153,13 @@ Reset across a START's crossing
 ``make check-start-reset`` builds tests/start_reset_tb.sv with the RTL in Verilator. It powers the tiles, writes every chain's offset and coefficients, and then repeats one sequence: CHAINS written to 0x0F, START, and hresetn asserted at an offset from the end of the START's data phase. The offsets step by a quarter of a clk_tx period from that point to four cycles past the START's start_pop, for four phases of the START against clk_tx, 122 in all, so every cycle of the START's crossing gets a reset at several phases of each clock. At every clk_tx edge after a start_pop, packet_chains must equal the CHAINS value written before that START, the DAC ports of the chains left out must stay zero, and every lane must be zero from eight cycles after hresetn. After each reset CHAINS must read 0xFF, and a new START with CHAINS at 0xF0 must end with DONE and samples on exactly chains 4 to 7. A time-out, a missing start_pop or a refused START fails the run. It takes about 10 s of simulation.
 
 ``make check-start-reset-bad`` runs it on the RTL with release 1.1's configuration crossing, made by sed edits in tests/cases/start_reset_live_chains, in which packet_chains reads the live CHAINS register at start_pop. That fails at 11 offsets, each with 0xFF taken in place of 0x0F, where hresetn came 1.0 to 3.5 cycles after the START. Both run in CI and in ``make signoff``. The simulation is two-state and runs one ratio of the clocks, so a metastable sample is not modelled, and the 0xFF window is reached in one of the four phases.
+
+Keystream cut by hresetn
+------------------------
+
+``make check-keystream-reset`` builds tests/keystream_reset_tb.sv with the RTL in Verilator. After both resets it powers the tiles and loads and uses a one-word keystream, so that IRQ_STATUS reads 0x401 (DONE and KS_COMPLETE) with irq high. Each case then sends a keystream of six words, asserts hresetn for eight hclk cycles after word 1, 2, 3 or 5, with the next word held valid through the reset or with the source idle, and sends the rest of the keystream after the release, tlast included, as a source that ignores the reset would. The run checks that sts_tready is low in every cycle of hresetn; that between the reset and the tlast IRQ_STATUS, IRQ_ENABLE and irq read 0 and KS_WORDS counts only the words sent after the reset; that the tlast sets IRQ_STATUS to exactly 0x400 and, with IRQ_ENABLE bit 10 written, irq in the next cycle, with STATUS.KS_COMPLETE at 1 and KS_WORDS equal to the words sent after the reset; that the buffer's rows hold those words; that a W1C clears bit 10 and irq and leaves KS_COMPLETE; and that a START for six words is refused while a START for the words after the reset runs a packet that takes exactly them. That is the outcome that the interface specification gives (Resets, IRQ_STATUS): the rest is a new keystream. It takes under a second of simulation.
+
+``make check-keystream-reset-bad`` runs it on the RTL with a sed edit (tests/cases/keystream_reset_kept.sed) that clears the buffer's word count and KS_COMPLETE with the clk_tx side's reset only, so that hresetn keeps a cut keystream's words. Every case then fails on KS_WORDS (13 or 14 where 2 to 4 are expected). Both run in CI and in ``make signoff``. The run is two-state with one seed, every reset starts at an hclk falling edge, and the keystreams stay within the first SRAM. Inside the buffer, a word held valid through hresetn counts as taken while the synchronous resets clear the count, so only those resets keep it out; the bad case shows what a weaker reset of the count would let through.
 
 Readings of the specification
 -----------------------------
@@ -180,7 +187,7 @@ Not covered
 - Timing, power and the physical findings (R3, R7, R10, R11) are covered by sign-off and the project's own scripts.
 - hresetn asserted within about 0.6 ns after a START push (case E2 of the design review, section Release 1.1) is outside the bench, which changes hresetn only at a falling edge of hclk. ``make check-start-reset`` covers it (see above).
 - test=drain (from release 2.1) writes changed coefficients to enabled chains with chips in their windows, in an abort's drain. The assertion in tse_top that such a write comes only with the DAC clear watches dac_clear_all and not each clamp's own clear, so it cannot see a clamp that misses the clear; only the bench's check of the DAC lanes does (bad case drain_dac_not_cleared). The tile outputs are compared with the tile model in ``make bench`` only, since the sign-off's bench may not reach inside the design. The one cycle by which a write reaches the terms later than in release 1.1 shows at a tile output only with some seeds (6 of seeds 1 to 8, seed 1 among them).
-- The two registers of IRQ_STATUS bit 10 and IRQ_ENABLE bit 10 in release 2.1's ECO top are spare flops outside the scan chains, so no scan pattern tests them.
+- The two registers of IRQ_STATUS bit 10 and IRQ_ENABLE bit 10 in release 2.1's ECO top are spare flops outside the scan chains, so no scan pattern tests them. From release 3.0 they are RTL registers in the hclk chains.
 - No run sends the rest of a keystream after hresetn, which the interface specification now leaves to the source (case R2 of the design review).
 
 Mutants
@@ -241,7 +248,7 @@ Release 1.1's ECO top had a draw of its own on the patched RTL, which caught 28 
      - bit 2 of tile_hold ignored where it is tested for zero, so that a tile clock stays open after a write
      - survives in the sign-off, caught by the probe of ``make bench`` (bad case tile_clock_held_open)
 
-Release 2.1 draws on release 2.0's RTL at both levels and on the patched RTL at the ECO top. In its clean run the tile caught 30 of 30 and 19 of 20 with 95 surviving, and the top and the ECO top each 28 of 30 and 20 of 20 with 6 and 24 surviving, the same mutants as above. The patched bench's test=ks_irq has four bad cases of its own (``make bench-bad-irq`` in the patched copy).
+Release 2.1 draws on release 2.0's RTL at both levels and on the patched RTL at the ECO top. In its clean run the tile caught 30 of 30 and 19 of 20 with 95 surviving, and the top and the ECO top each 28 of 30 and 20 of 20 with 6 and 24 surviving, the same mutants as above. The patched bench's test=ks_irq has four bad cases of its own (``make bench-bad-irq`` in the patched copy). Release 3.0 draws on its RTL, with bit 10 in it, at the tile and at tse_top; the two-row top has the same RTL and bench, and its sign-off draws again. test=ks_irq's bad cases are part of ``make bench-bad``.
 
 Mutant 6 changes no port either. A disabled chain's tile takes only zero chips and is not clocked through the packet, so its outputs are zero, and a DAC row that is clocked only loads that zero again. The fault costs power alone, which the probe sees as the row's clock gate opening in a packet that leaves the chain out.
 

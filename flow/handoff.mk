@@ -43,22 +43,19 @@ tse_tile_MANIFEST = $(call handoff_common,tse_tile) \
 # a top view written with the SRAM's typical view in place of the corner's: $(call handoff_estimate,CORNER,NAME)
 handoff_estimate = --estimate tse_top_$(1).lib "The kit's SRAM (fakeram_256x64) has a typical Liberty view only, which stood in for $(2) when this view was written. The model takes the top's internal paths as met, and those into and out of the four SRAMs were timed at $(2) with the typical view, derated by 0.90 to 1.10 in the constraints."
 
-tse_top_MANIFEST = $(call handoff_common,tse_top) \
-	--copy tse_top.lef $(TOP_FINAL)/tse_top.lef "Abstract of the top." \
+# the manifest of a top, with its own notes (LEVEL_NOTES): $(call top_manifest,LEVEL,ABSTRACT)
+top_manifest = $(call handoff_common,$(1)) \
+	--copy tse_top.lef $($(1)_FINAL)/tse_top.lef "$(2)" \
 	--copy constraints/tse_top.tiles_off.sdc constraints/tse_top.tiles_off.sdc "Constraints of mode tiles_off (tiles powered down, clamps closed), which source the base constraints." \
 	$(call handoff_estimate,slow,SS) \
 	$(call handoff_estimate,fast,FF) \
+	$($(1)_NOTES) \
 	--note "The TT view is not marked, because the SRAM's only view is of that corner. Layout, netlists and parasitics do not depend on the SRAM's timing." \
 	--note "Supplies: VDD_AO feeds the top's cells and the four SRAMs (pin VDD), VDD_TX the eight tiles (pin VDD_TX), and VSS is common. The tiles' views are in the tse_tile folder beside this one."
 
-tse_top_two_row_MANIFEST = $(call handoff_common,tse_top_two_row) \
-	--copy tse_top.lef $(TWO_ROW_FINAL)/tse_top.lef "Abstract of the two-row top." \
-	--copy constraints/tse_top.tiles_off.sdc constraints/tse_top.tiles_off.sdc "Constraints of mode tiles_off (tiles powered down, clamps closed), which source the base constraints." \
-	$(call handoff_estimate,slow,SS) \
-	$(call handoff_estimate,fast,FF) \
-	--note "The two-row top is the RTL, netlist and constraints of tse_top in an outline of 331.344 x 217.08 um: u_tile0 to u_tile3 along the south edge (R0), u_tile4 to u_tile7 along the north edge, mirrored (MX). Its files carry the design's name, tse_top." \
-	--note "The TT view is not marked, because the SRAM's only view is of that corner. Layout, netlists and parasitics do not depend on the SRAM's timing." \
-	--note "Supplies: VDD_AO feeds the top's cells and the four SRAMs (pin VDD), VDD_TX the eight tiles (pin VDD_TX), and VSS is common. The tiles' views are in the tse_tile folder beside this one, used unchanged in both orientations."
+tse_top_two_row_NOTES = --note "The two-row top is the RTL, netlist and constraints of tse_top in an outline of 331.344 x 217.08 um: u_tile0 to u_tile3 along the south edge (R0), u_tile4 to u_tile7 along the north edge, mirrored (MX), with the tile's views unchanged in both orientations. Its files carry the design's name, tse_top."
+tse_top_MANIFEST = $(call top_manifest,tse_top,Abstract of the top.)
+tse_top_two_row_MANIFEST = $(call top_manifest,tse_top_two_row,Abstract of the two-row top.)
 
 # a level's views from its final database: $(call handoff_level,LEVEL)
 define handoff_level

@@ -668,5 +668,95 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      -
      -
      -
+   * - two-row top, first layout (d650570 and 7dc97c1's flow before ECO_PORTS)
+     - two-row top
+     - sign-off slack
+     - -1.4 (hresetn to sts_tready)
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``two_row_3.0.rst``
+   * - two-row top, the path's nets on M6 and M7
+     - two-row top
+     - sign-off slack
+     - -10.4
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``two_row_3.0.rst``
+   * - two-row top, gates beside their pins and a net of their own
+     - two-row top
+     - sign-off slack
+     - -16.3
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``two_row_3.0.rst``
+   * - two-row top, cells on the path one drive larger
+     - two-row top
+     - sign-off slack
+     - -32.9
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``two_row_3.0.rst``
+   * - two-row top, buffer pairs to inverter pairs (ECO_PORTS), kept
+     - two-row top
+     - sign-off slack and electrical
+     - +21.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     -
+     - ``two_row_3.0.rst``
+   * - two-row top, six inverters across the die
+     - two-row top
+     - sign-off slack and electrical
+     - -1.9, port buffers missing
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``two_row_3.0.rst``
+   * - clean run of 1038ea7, make signoff THREADS=8 RECORD=--record
+     - tile, top and two-row top
+     - sign-off of all three, SIGNOFF PASS; every check passed, and make signoff ended with exit 2 on check-flat-timing-bad at both tops (mended in 925f67a, run again there with exit 0)
+     - +35.4, +38.8, +21.4
+     - 0
+     - +8.9, +3.8, +8.8
+     - 0
+     - 0
+     -
+     - ``clean_run_3.0.rst``
+   * - CI of 1038ea7
+     - tile, top and two-row top
+     - CI, PASS (5 passed, 0 failed, 24.7 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release runs from 9f51d03 on the clean run's build
+     - tile, top and two-row top
+     - signoff --release, SIGNOFF PASS (28, 30 and 30 passed, record compared)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_3.0.rst``
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0, and in ``clean_run_2.1_signoff.txt``, ``clean_run_2.1_checks.txt`` and ``release_2.1.txt`` for those of release 2.1. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0, in ``clean_run_2.1_signoff.txt``, ``clean_run_2.1_checks.txt`` and ``release_2.1.txt`` for those of release 2.1, and in ``clean_run_3.0_signoff.txt``, ``clean_run_3.0_checks.txt`` and ``release_3.0.txt`` for those of release 3.0. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.

@@ -2,9 +2,30 @@
 
 Augershell-TSE is the transmit symbol engine of an eight-chain UWB direct-RF transmitter, on ASAP7 at 1.4976 GHz (SS, 0.63 V, 100 C). It builds one packet at a time (preamble, SFD, BPM-BPSK data, STS) as ternary chips at 499.2 Mchip/s, delays the chip stream by whole chips for each chain, and shapes it in eight hardened FIR tiles into 16 samples of 14 bits per cycle for each chain's DAC. The always-on top (tse_top) holds the AHB-Lite slave, the two AXI4-Stream inputs, the packet logic, four 256x64 keystream SRAMs, the power sequencer and the isolation clamps. The tiles (tse_tile, eight copies) sit on a supply that the PMIC switches off between ranging sessions. A register, CHAINS, leaves unused chains out of every packet, for products with fewer than eight antennas.
 
-![tse_top of release 2.1: the ECO top, eight tiles along the south edge, the SRAM pairs and packet logic in the north strip](doc/images/tse_top_ks_irq.png)
+![tse_top_two_row of release 3.0: four tiles along the south edge, four mirrored along the north, the SRAM pairs and packet logic in the strip between them](doc/images/tse_top_two_row.png)
 
-The picture is the final top of release 2.1, the ECO top, drawn from its DEF by `make picture-eco`. `make pictures` draws the base top and [the tile](doc/images/tse_tile.png) with their spares ([doc/images/tse_top.png](doc/images/tse_top.png)). Release 1.1's top is [doc/images/tse_top_eco.png](doc/images/tse_top_eco.png).
+Release 3.0 has one RTL and two outlines of the top, both signed off, with the same tile in both: tse_top, 668.304 x 133.92 um with the eight tiles in one row along the south edge ([doc/images/tse_top.png](doc/images/tse_top.png)), and tse_top_two_row, a derivative of 331.344 x 217.08 um for a module whose antennas sit on two sides, with four tiles along the south edge and four, mirrored, along the north, and the DAC lanes on both edges (picture above). The pictures are the final layouts drawn from their DEF by `make pictures`, which also draws [the tile](doc/images/tse_tile.png). Release 2.1's ECO top is [doc/images/tse_top_ks_irq.png](doc/images/tse_top_ks_irq.png) and release 1.1's [doc/images/tse_top_eco.png](doc/images/tse_top_eco.png).
+
+## Release 3.0
+
+Release 3.0 is commit 925f67a. It takes release 2.1's interrupt into the RTL and adds the two-row derivative of the top.
+
+- IRQ_STATUS and IRQ_ENABLE bit 10 (KS_COMPLETE) are ordinary RTL: release 2.1's model, RTL and bench patches are applied to model/, rtl/, tb/ and designs/, and tb/ and model/ equal the locked bench and model. The two registers are scan flops in the hclk chains (784 flops each), so nothing is masked in scan tests (review R11 of release 2.1). The spare-cell ECO of release 2.1 left main with its patches, configuration and make targets; release 2.1 builds from its commit.
+- The tile is release 2.1's: built from main, its final DEF, netlists, LEF, Liberty views and SPEF are byte for byte those of release 2.1's clean run, and its GDS differs only in the dates of its records ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)).
+- tse_top is built again from the folded RTL with its spares and meets every limit and target of release 2.1 again (table below).
+- tse_top_two_row is the same netlist, constraints and modes in the derivative's outline, built by the same flow: the top's scripts find the tile rows, their DAC bands and the strip in the database, and the derivative's level holds only its settings and its pin script ([doc/plan.rst](doc/plan.rst), Two-row top (release 3.0)). tse_top built before and after the derivative's commits gives the same final DEF. The plan was reviewed with concrete cases by a reviewer with no part in it (review T1 to T15 in [doc/design_review.rst](doc/design_review.rst)), and its derivation, the attempts on its one hard path (hresetn on the west edge to mac_tready and sts_tready on the east) and the review's mends are in [runs/two_row_3.0.rst](runs/two_row_3.0.rst).
+- Review of release 2.1: check-glitch's 86.5 mW bound has a bad input of its own (G1), a directed test cuts a keystream with hresetn and checks the rest against the interface specification (G2, `make check-keystream-reset`), and the ECO's stale layer setting left main with it (G3).
+- Every project check runs on both tops (`make checks TOP_LEVEL=tse_top_two_row`), each with its own figures: floorplan, pins against the derivative's own table, scan, isolation, UPF, flat timing, power and glitch power, Vt share, DAC insertion and equivalence.
+
+Its layouts, hand-off views and figures come from the clean run of release 3.0, `make signoff THREADS=8 RECORD=--record` on a fresh clone of commit 1038ea7 with an empty build folder, which built the tile and both tops, wrote the hand-off of all three, ran the sign-off on each with the record written, every project check on both tops with their bad inputs, both glitch checks and the flow's checks, in 122 minutes ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)). It ended with exit 2, because check-flat-timing-bad failed at both tops: the step that takes the derates off the ports' reference clock path, sourced into the flat-timing check, overwrote the check's corner name, so every line read -late and the bad case's SS line was not found, while every slack and verdict was right. Commit 925f67a keeps that step in a procedure of its own, and check-flat-timing and check-flat-timing-bad, run again from 925f67a on the clean run's build, pass at both tops. No clean run was made from 925f67a. Commit 9f51d03 adds the figures that the clean run recorded, and the release runs were made from it on that build; the files that the sign-off reads are the same in 925f67a ([runs/release_3.0.rst](runs/release_3.0.rst)):
+
+```
+signoff run signoff/tse_tile.toml --release          SIGNOFF PASS tse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+signoff run signoff/tse_top.toml --release           SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+signoff run signoff/tse_top_two_row.toml --release   SIGNOFF PASS tse_top_two_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes) CI_FINAL.
 
 ## Release 2.1
 
@@ -44,101 +65,100 @@ signoff run signoff/tse_top.toml --release    SIGNOFF PASS tse_top: 30 passed; n
 
 Both levels are signed off: the sign-off command gives SIGNOFF PASS on tse_tile and tse_top in the clean run and with the release bars, and every project check passes. The commits after 521e3e6 add run records and documents, build the reset sweep's bad input from sed edits of the RTL (5c657fe), and share two net walks of the top's layout hooks and make the ECO stage's naming a setting of the level (b603936). Neither changes a design input, view or figure: both levels built from b603936 give the clean run's final DEF, LEF, netlists and SPEF byte for byte ([runs/clean_run_2.0.rst](runs/clean_run_2.0.rst), After the release).
 
-## Releases 2.0, 1.1 and 1.0
+## Releases 2.1, 2.0, 1.1 and 1.0
 
-Release 2.0 is built again from commit 521e3e6 in the same way as the others. Release 1.1 is commit e3dd8a3 and release 1.0 is commit f56937b. Each is built again from its own commit with `make signoff THREADS=8` in a clean checkout of it (`git worktree add ../tse-1.1 e3dd8a3`, then `make signoff` there); release 1.1's target builds release 1.0, applies its ECO and signs off all three configurations. In release 1.1's checkout, `make eco-views` alone on an empty build folder fails, because its ECO stage waits for release 1.0's stamp rather than its final database, so run `make signoff` or `make eco-top` first. Their clean runs are [runs/clean_run.rst](runs/clean_run.rst) and [runs/clean_run_1.1.rst](runs/clean_run_1.1.rst), and their release runs [runs/release_1.0.rst](runs/release_1.0.rst) and [runs/release_1.1.rst](runs/release_1.1.rst).
+Release 2.1 is commit 9fb7b66, release 2.0 is commit 521e3e6, release 1.1 is commit e3dd8a3 and release 1.0 is commit f56937b. Each is built again from its own commit with `make signoff THREADS=8` in a clean checkout of it (`git worktree add ../tse-2.1 9fb7b66`, then `make signoff` there); release 2.1's target builds its base, applies the spare-cell ECO and signs off all three configurations, and release 1.1's builds release 1.0, applies its ECO and signs off all three. In release 1.1's checkout, `make eco-views` alone on an empty build folder fails, because its ECO stage waits for release 1.0's stamp rather than its final database, so run `make signoff` or `make eco-top` first. Their clean runs are [runs/clean_run.rst](runs/clean_run.rst), [runs/clean_run_1.1.rst](runs/clean_run_1.1.rst), [runs/clean_run_2.0.rst](runs/clean_run_2.0.rst) and [runs/clean_run_2.1.rst](runs/clean_run_2.1.rst), and their release runs [runs/release_1.0.rst](runs/release_1.0.rst), [runs/release_1.1.rst](runs/release_1.1.rst), [runs/release_2.0.rst](runs/release_2.0.rst) and [runs/release_2.1.rst](runs/release_2.1.rst).
 
 Release 1.1 added CHAINS as a functional ECO on release 1.0's routed top (209 cells added, none of release 1.0 moved, resized or removed, [runs/eco_chains.rst](runs/eco_chains.rst)). Release 1.0's UPF named the synthesized _07004_, and two of its timing exceptions were wider than their reasons. Both stand in release 1.0 as released, and release 1.1 and later mend them.
 
 ## Targets and results
 
-Each column comes from its release's clean run: release 1.0 from commit 9ac8c7e ([runs/clean_run.rst](runs/clean_run.rst)), release 1.1 from commit b3fd983 on its ECO top, with the tile of release 1.0 ([runs/clean_run_1.1.rst](runs/clean_run_1.1.rst)), release 2.0 from commit f95496b ([runs/clean_run_2.0.rst](runs/clean_run_2.0.rst)), and release 2.1 from commit 7be4057, the base and the ECO top ([runs/clean_run_2.1.rst](runs/clean_run_2.1.rst)). Each figure is from the sign-off of the level named or from the project check named.
+Each column comes from its release's clean run: release 1.0 from commit 9ac8c7e ([runs/clean_run.rst](runs/clean_run.rst)), release 1.1 from commit b3fd983 on its ECO top, with the tile of release 1.0 ([runs/clean_run_1.1.rst](runs/clean_run_1.1.rst)), release 2.0 from commit f95496b ([runs/clean_run_2.0.rst](runs/clean_run_2.0.rst)), release 2.1 from commit 7be4057, the base and the ECO top ([runs/clean_run_2.1.rst](runs/clean_run_2.1.rst)), and release 3.0 from commit 1038ea7, tse_top and tse_top_two_row with the tile ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)). Each figure is from the sign-off of the level named or from the project check named.
 
-| target | limit | release 1.0 | release 1.1 | release 2.0 | release 2.1 | from |
-|---|---|---|---|---|---|---|
-| clk_tx setup at SS, 5% OCV, 20.03 ps uncertainty, every mode | slack at least 0 | tile +73.2 ps, top +21.1 ps (a DAC port) | tile +73.2 ps (release 1.0), ECO top +15.5 ps (a DAC port), +37.9 ps inside the top | tile +37.7 ps (stage 3 to 4), top +32.1 ps (a DAC port), +41.1 ps inside the top | tile +35.4 ps (stage 3 to 4), top and ECO top +33.2 ps (a DAC port), +65.6 and +64.6 ps inside the top | sign-off slack |
-| hold at FF, 8 ps uncertainty, every mode | slack at least 0 | tile +5.9 ps, top +8.5 ps | tile +5.9 ps, ECO top +8.5 ps | tile +8.6 ps, top +1.0 ps (the tiles' scan inputs) | tile +8.9 ps, top and ECO top +3.1 ps (the tiles' scan inputs) | sign-off slack |
-| hclk at 2.5 ns, scan shift and capture at 10 ns | slack at least 0 | met; shift setup tile +4,585 ps, top +4,364 ps | met; shift setup ECO top +4,345 ps | met; shift setup tile +4,788 ps, top +4,541 ps | met; shift setup tile +4,787 ps, top +4,535 ps | sign-off slack |
-| DAC lanes from the clk_tx pin, every mode | 300 ps outside | met; DAC row insertion 204.9 to 216.2 ps against its 220 ps budget | met; the DAC row's clock tree is release 1.0's | met; DAC row insertion 204.1 to 211.1 ps | met; DAC row insertion 203.7 to 210.6 ps | sign-off slack, make clock-report |
-| AHB-Lite and stream ports, every mode | 1.25 ns and 1.0 ns outside | met | met | met | met | sign-off slack, sdc |
-| flat timing across both levels, func, tiles_off and shift | slack at least 0 | setup +23.9 ps at SS, hold +6.3 ps at FF | setup +21.8 ps at SS, hold +6.3 ps at FF | setup +33.7 ps at SS, hold +5.7 ps at FF | setup +29.4 ps at SS, hold +6.2 ps at FF, base and ECO top | check-flat-timing |
-| chip-to-DAC latency | at most 9 cycles, constant | 6 cycles on every chain and packet | 6 cycles on every enabled chain and packet | 6 cycles on every enabled chain and packet | 6 cycles on every enabled chain and packet | bench test=workload, test=chains |
-| throughput | 16 samples a cycle a chain | 16 | 16 on every enabled chain | 16 on every enabled chain | 16 on every enabled chain | bench test=workload |
-| standard-cell power in the workload, TT | 86.5 mW from release 2.0 | 101.751 mW | 101.785 mW | 75.322 mW (-26.0% against release 1.1) | 75.641 mW; 77.761 mW with the tiles' glitch power | check-power |
-| power in the sign-off's workload, TT | tile at most 6.62 mW from release 2.0, top at most 67.4 mW as a goal from release 2.1 | tile 7.78 mW, top 79.25 mW with tiles and SRAMs | top 79.29 mW with tiles and SRAMs | tile 5.55 mW, top 61.34 mW with tiles and SRAMs | tile 5.57 mW, top 61.55 mW, ECO top 61.55 mW, with tiles and SRAMs | sign-off power |
-| idle standard-cell power | at most 15% of full load | 2.6% (2.655 mW) | 2.6% (2.684 mW); 4.9% against a workload with chains 4 to 7 left out (55.007 mW) | 3.6% (2.708 mW); 6.5% against chains 4 to 7 left out (41.700 mW) | 3.8% (2.848 mW); 6.8% against chains 4 to 7 left out (41.920 mW) | check-power |
-| isolation, tiles off and entering shift | no top flop or output unknown | none unknown, RTL and netlist | none unknown, RTL and netlist | none unknown, RTL and netlist | none unknown, RTL and netlist, base and ECO top | check-isolation |
-| power intent | every tile output isolated in the parent | 1,824 of 1,824, enable named _07004_ | 1,824 of 1,824, enable tile_clamp_open as in the RTL | 1,824 of 1,824, enable tile_clamp_open as in the RTL | 1,824 of 1,824, enable tile_clamp_open as in the RTL | check-upf |
-| SLVT share | at most 25% of cells | tile 3.8%, top alone 22.9%, whole design 5.7% | top alone 22.8%, whole design 5.7% | tile 8.1%, top alone 11.4%, whole design 8.4% | tile 8.0%, top alone 12.4%, whole design 8.5% | check-vt |
-| static IR drop, tile and top shares | 0.6% and 1.8% | tile 0.23%, top 1.47% (bumps at 50 um pitch) | top 1.47% (VDD_AO 1.39%, VDD_TX 1.43%, VSS 1.47%) | tile 0.23%, top 1.61% (VDD_AO 1.61%, VDD_TX 0.65%, VSS 0.87%) | tile 0.22%, top 1.60% (VDD_AO 1.60%, VDD_TX 0.66%, VSS 0.89%) | sign-off ir |
-| outline | tile at most 6,446 um2, top at most 97,930 um2, about 5:1 | 77.76 x 82.08 um (6,382.5 um2), 695.952 x 139.32 um (96,960 um2, 5.0:1) | unchanged | 74.304 x 77.76 um (5,777.9 um2), 668.304 x 133.92 um (89,499 um2, 4.99:1) | unchanged | sign-off goals |
-| tile utilization | 68% of the core within 4 points, held on the placed tile | 66.7% placed, 69.4% final | the tile of release 1.0 | 65.3% placed, 67.1% final | 65.7% placed with the spares, 67.5% final | check-floorplan-placed |
-| channels between tiles | at most 12 um | 9.936 um, all seven | unchanged | 9.936 um, all seven | 9.936 um, all seven | check-floorplan-placed |
-| pin sides | tile inputs north, outputs south in their lane's column, clk_tx at the south centre, all on M5; top DAC pins south under their tile pins, clk_tx south centre, every other port north | all 263 tile and 2,075 top ports | unchanged (frozen) | all 263 and 2,075, names, sides, layers and order equal to release 1.1's | all 263 and 2,075, equal to release 1.1's | check-floorplan-placed, check-pins |
-| routing layers | tile to M6, top to M7, supplies M8 and M9 | held | held | held | held | sign-off routing |
-| DRC, LVS, router markers | none | none at either level | none | none at either level | none at any level | sign-off drc, lvs, routing |
-| scan | every chain flushes | 4 tile chains, 36 top chains, every bit | 36 top chains of 779 to 1,589 flops | 4 tile chains of 1,256 to 1,257, 36 top chains of 783 to 1,345, every bit | unchanged; the spare flops and the ECO's two registers are in no chain | check-scan |
-| equivalence | final netlist equal to the RTL | equivalent at both levels | ECO netlist equivalent to the patched RTL | equivalent at both levels | equivalent at both levels; ECO top equivalent to the patched RTL | check-equivalence, sign-off equiv |
-| cells | tile 70,000, top 56,000 planned | tile 22,934, top 15,468 at synthesis | top 15,909 at synthesis of the patched RTL | tile 21,730, top 15,551 at synthesis | tile 21,730, top 15,540, ECO top 15,525 at synthesis of the patched RTL; spares 138 a tile and 266 at the top | sign-off size |
-| coverage | 90% of lines and branches | tile 100% and 100%, top 99.5% and 99.5% | top 99.5% and 99.5% | tile 100% and 100%, top 99.5% and 99.5% | tile 100% and 100%, top and ECO top 99.5% and 99.5% | sign-off coverage |
-| mutants | 85% of all, 70% of control | tile 100% and 95%, top 96.7% and 100% | top 93.3% and 100% | tile 100% and 95%, top 93.3% and 100% | tile 100% and 95%, top and ECO top 93.3% and 100% | sign-off mutants |
-| ECO | metal-only from release 2.1: no cell added, removed, moved or resized, base layers, clock tree and pins kept | | 209 cells added, none of release 1.0 moved, resized or removed | | 0 cells added, removed, moved or resized; 86 nets rerouted; M1 to M7 and V1 to V6 changed, V7 to M9 and the base layers kept | sign-off frozen and goals of tse_top_eco |
+| target | limit | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 3.0, tse_top | release 3.0, tse_top_two_row | from |
+|---|---|---|---|---|---|---|---|---|
+| clk_tx setup at SS, 5% OCV, 20.03 ps uncertainty, every mode | slack at least 0 | tile +73.2 ps, top +21.1 ps (a DAC port) | tile +73.2 ps (release 1.0), ECO top +15.5 ps (a DAC port), +37.9 ps inside the top | tile +37.7 ps (stage 3 to 4), top +32.1 ps (a DAC port), +41.1 ps inside the top | tile +35.4 ps (stage 3 to 4), top and ECO top +33.2 ps (a DAC port), +65.6 and +64.6 ps inside the top | tile +35.4 ps (stage 3 to 4), top +38.8 ps (a DAC port), +59.8 ps inside the top | +21.4 ps (hresetn to mac_tready), +80.7 ps inside the top | sign-off slack |
+| hold at FF, 8 ps uncertainty, every mode | slack at least 0 | tile +5.9 ps, top +8.5 ps | tile +5.9 ps, ECO top +8.5 ps | tile +8.6 ps, top +1.0 ps (the tiles' scan inputs) | tile +8.9 ps, top and ECO top +3.1 ps (the tiles' scan inputs) | tile +8.9 ps, top +3.8 ps (the tiles' scan inputs) | +8.8 ps (a DAC register's scan input) | sign-off slack |
+| hclk at 2.5 ns, scan shift and capture at 10 ns | slack at least 0 | met; shift setup tile +4,585 ps, top +4,364 ps | met; shift setup ECO top +4,345 ps | met; shift setup tile +4,788 ps, top +4,541 ps | met; shift setup tile +4,787 ps, top +4,535 ps | met; shift setup tile +4,787 ps, top +5,058 ps | met; shift setup +4,832 ps | sign-off slack |
+| DAC lanes from the clk_tx pin, every mode | 300 ps outside | met; DAC row insertion 204.9 to 216.2 ps against its 220 ps budget | met; the DAC row's clock tree is release 1.0's | met; DAC row insertion 204.1 to 211.1 ps | met; DAC row insertion 203.7 to 210.6 ps | met; DAC row insertion 202.4 to 210.4 ps against its 220 ps budget | met; DAC rows 203.4 to 212.0 ps (south 203.4 to 210.4, north 206.5 to 212.0) against 220 ps | sign-off slack, make clock-report |
+| AHB-Lite and stream ports, every mode | 1.25 ns and 1.0 ns outside | met | met | met | met | met | met; hresetn on the west edge to mac_tready on the east +21.4 ps | sign-off slack, sdc |
+| flat timing across both levels, func, tiles_off and shift | slack at least 0 | setup +23.9 ps at SS, hold +6.3 ps at FF | setup +21.8 ps at SS, hold +6.3 ps at FF | setup +33.7 ps at SS, hold +5.7 ps at FF | setup +29.4 ps at SS, hold +6.2 ps at FF, base and ECO top | setup +29.4 ps at SS, hold +5.5 ps at FF | setup +5.2 ps at SS (hresetn to mac_tready), hold +8.8 ps at FF | check-flat-timing |
+| chip-to-DAC latency | at most 9 cycles, constant | 6 cycles on every chain and packet | 6 cycles on every enabled chain and packet | 6 cycles on every enabled chain and packet | 6 cycles on every enabled chain and packet | 6 cycles on every enabled chain and packet | 6 cycles on every enabled chain and packet | bench test=workload, test=chains |
+| throughput | 16 samples a cycle a chain | 16 | 16 on every enabled chain | 16 on every enabled chain | 16 on every enabled chain | 16 on every enabled chain | 16 on every enabled chain | bench test=workload |
+| standard-cell power in the workload, TT | 86.5 mW from release 2.0 | 101.751 mW | 101.785 mW | 75.322 mW (-26.0% against release 1.1) | 75.641 mW; 77.761 mW with the tiles' glitch power | 75.681 mW; 77.801 mW with the tiles' glitch power | 75.736 mW; 77.856 mW with the tiles' glitch power | check-power |
+| power in the sign-off's workload, TT | tile at most 6.62 mW from release 2.0, top at most 67.4 mW as a goal from release 2.1 | tile 7.78 mW, top 79.25 mW with tiles and SRAMs | top 79.29 mW with tiles and SRAMs | tile 5.55 mW, top 61.34 mW with tiles and SRAMs | tile 5.57 mW, top 61.55 mW, ECO top 61.55 mW, with tiles and SRAMs | tile 5.57 mW, top 61.50 mW with tiles and SRAMs | 61.59 mW with tiles and SRAMs | sign-off power |
+| idle standard-cell power | at most 15% of full load | 2.6% (2.655 mW) | 2.6% (2.684 mW); 4.9% against a workload with chains 4 to 7 left out (55.007 mW) | 3.6% (2.708 mW); 6.5% against chains 4 to 7 left out (41.700 mW) | 3.8% (2.848 mW); 6.8% against chains 4 to 7 left out (41.920 mW) | 3.5% (2.632 mW); 6.3% against chains 4 to 7 left out (41.897 mW) | 3.7% (2.787 mW); 6.6% against chains 4 to 7 left out (41.943 mW) | check-power |
+| isolation, tiles off and entering shift | no top flop or output unknown | none unknown, RTL and netlist | none unknown, RTL and netlist | none unknown, RTL and netlist | none unknown, RTL and netlist, base and ECO top | none unknown, RTL and netlist | none unknown, RTL and netlist | check-isolation |
+| power intent | every tile output isolated in the parent | 1,824 of 1,824, enable named _07004_ | 1,824 of 1,824, enable tile_clamp_open as in the RTL | 1,824 of 1,824, enable tile_clamp_open as in the RTL | 1,824 of 1,824, enable tile_clamp_open as in the RTL | 1,824 of 1,824, enable tile_clamp_open as in the RTL | 1,824 of 1,824, both rows, enable tile_clamp_open | check-upf |
+| SLVT share | at most 25% of cells | tile 3.8%, top alone 22.9%, whole design 5.7% | top alone 22.8%, whole design 5.7% | tile 8.1%, top alone 11.4%, whole design 8.4% | tile 8.0%, top alone 12.4%, whole design 8.5% | tile 8.0%, top alone 11.3%, whole design 8.4% | top alone 22.0%, whole design 9.4% | check-vt |
+| static IR drop, tile and top shares | 0.6% and 1.8% | tile 0.23%, top 1.47% (bumps at 50 um pitch) | top 1.47% (VDD_AO 1.39%, VDD_TX 1.43%, VSS 1.47%) | tile 0.23%, top 1.61% (VDD_AO 1.61%, VDD_TX 0.65%, VSS 0.87%) | tile 0.22%, top 1.60% (VDD_AO 1.60%, VDD_TX 0.66%, VSS 0.89%) | tile 0.22%, top 1.63% (VDD_AO 1.63%, VDD_TX 0.66%, VSS 0.88%) | 1.46% (VDD_AO 1.46%, VDD_TX 1.17%, VSS 1.10%), 30 bumps | sign-off ir |
+| outline | tile at most 6,446 um2, top at most 97,930 um2, about 5:1; two-row top at most 73,300 um2, about 1.5:1 | 77.76 x 82.08 um (6,382.5 um2), 695.952 x 139.32 um (96,960 um2, 5.0:1) | unchanged | 74.304 x 77.76 um (5,777.9 um2), 668.304 x 133.92 um (89,499 um2, 4.99:1) | unchanged | unchanged, 668.304 x 133.92 um (89,499 um2, 4.99:1) | 331.344 x 217.08 um (71,928 um2 against at most 73,300 um2, 1.53:1) | sign-off goals |
+| tile utilization | 68% of the core within 4 points, held on the placed tile | 66.7% placed, 69.4% final | the tile of release 1.0 | 65.3% placed, 67.1% final | 65.7% placed with the spares, 67.5% final | 65.7% placed with the spares, 67.5% final (release 2.1's tile) | the same tile | check-floorplan-placed |
+| channels between tiles | at most 12 um | 9.936 um, all seven | unchanged | 9.936 um, all seven | 9.936 um, all seven | 9.936 um, all seven | 9.936 um, three in each row, strip 46.44 um | check-floorplan-placed |
+| pin sides | tile inputs north, outputs south in their lane's column, clk_tx at the south centre, all on M5; top DAC pins south under their tile pins, clk_tx south centre, every other port north; two-row top as its plan places them | all 263 tile and 2,075 top ports | unchanged (frozen) | all 263 and 2,075, names, sides, layers and order equal to release 1.1's | all 263 and 2,075, equal to release 1.1's | all 263 and 2,075, equal to release 1.1's | DAC pins of chains 0 to 3 south and 4 to 7 north under and over their tile pins, clk_tx south centre, 141 ports west and 138 east within the strip, north row MX; equal to its own pin table | check-floorplan-placed, check-pins |
+| routing layers | tile to M6, top to M7, supplies M8 and M9 | held | held | held | held | held | held | sign-off routing |
+| DRC, LVS, router markers | none | none at either level | none | none at either level | none at any level | none at any level | none | sign-off drc, lvs, routing |
+| scan | every chain flushes | 4 tile chains, 36 top chains, every bit | 36 top chains of 779 to 1,589 flops | 4 tile chains of 1,256 to 1,257, 36 top chains of 783 to 1,345, every bit | unchanged; the spare flops and the ECO's two registers are in no chain | 4 tile chains of 1,256 to 1,257, 36 top chains of 784 to 1,345, every bit; bit 10's registers in the hclk chains | the same 36 chains and lengths, every bit | check-scan |
+| equivalence | final netlist equal to the RTL | equivalent at both levels | ECO netlist equivalent to the patched RTL | equivalent at both levels | equivalent at both levels; ECO top equivalent to the patched RTL | equivalent at both levels | equivalent | check-equivalence, sign-off equiv |
+| cells | tile 70,000, top 56,000 planned | tile 22,934, top 15,468 at synthesis | top 15,909 at synthesis of the patched RTL | tile 21,730, top 15,551 at synthesis | tile 21,730, top 15,540, ECO top 15,525 at synthesis of the patched RTL; spares 138 a tile and 266 at the top | tile 21,730, top 15,525 at synthesis; spares 138 a tile and 250 at the top | the same netlist; 254 spares | sign-off size |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 99.5% and 99.5% | top 99.5% and 99.5% | tile 100% and 100%, top 99.5% and 99.5% | tile 100% and 100%, top and ECO top 99.5% and 99.5% | tile 100% and 100%, top 99.5% and 99.5% | 99.5% and 99.5% | sign-off coverage |
+| mutants | 85% of all, 70% of control | tile 100% and 95%, top 96.7% and 100% | top 93.3% and 100% | tile 100% and 95%, top 93.3% and 100% | tile 100% and 95%, top and ECO top 93.3% and 100% | tile 100% and 95%, top 93.3% and 100% | 93.3% and 100% | sign-off mutants |
+| ECO | metal-only from release 2.1: no cell added, removed, moved or resized, base layers, clock tree and pins kept | | 209 cells added, none of release 1.0 moved, resized or removed | | 0 cells added, removed, moved or resized; 86 nets rerouted; M1 to M7 and V1 to V6 changed, V7 to M9 and the base layers kept | none; release 2.1's interrupt is RTL | none | sign-off frozen and goals of tse_top_eco |
 
 ## Status
 
-Closed in release 2.1:
+Closed in release 3.0:
 
-- Spare cells in the base layers of both levels, with the base signed off again at every limit and target of release 2.0 ([runs/spare_cells_2.1.rst](runs/spare_cells_2.1.rst)).
-- IRQ_STATUS bit 10 as a metal-only ECO on the spares: tse_top_eco passes its sign-off with its base layers, clock tree, pins and the layers above M7 held, no cell added, removed, moved or resized, and equivalence with the patched RTL ([runs/eco_2.1.rst](runs/eco_2.1.rst)). The change and the spare plan were worked through by a reviewer with no part in them before the ECO was made (review R1 to R17).
-- The review of release 2.0: the power targets held by goals and check-power (F1), the glitch power measured (F2, 77.761 mW with glitches against 86.5 mW), the UPF's comment (F3), spares (F4), and test=drain for P4 (F5).
+- IRQ_STATUS bit 10 in the RTL, scanned (release 2.1's review R11), with tb/ and model/ equal to the locked bench and model, and the ECO off main.
+- The two-row derivative tse_top_two_row, signed off, in 331.344 x 217.08 um (71,928 um2 against the limit of 73,300 um2, 1.53 to 1), with the same tile, and tse_top signed off again from the folded RTL with its layout unchanged by the derivative's commits.
+- Review T1 to T15 of the derivative's plan, with the fixes and covers in [doc/design_review.rst](doc/design_review.rst), and the review of release 2.1 (G1 to G3).
 
 Open, each with its reason in the document named:
 
 - Three mutants survive the sign-off's draws, each level above its limit: top 6 (a disabled chain's DAC row clocked through the packet) and top 24 (a tile clock held open after a write), which no port shows and which the clock gate probe of `make bench` catches (bad cases chains_dac_row_ignored and tile_clock_held_open), and tile 95 (a reset of slot_select lost), which no sequence at the top's ports can show ([doc/verification.rst](doc/verification.rst), Mutants).
-- The ECO changes 13 masks, M1 to M7 and V1 to V6, because it reroutes each touched net whole and the router, held to fewer layers, rerouted nets that it was not asked to ([runs/eco_2.1.rst](runs/eco_2.1.rst)).
-- The two new registers are spare flops outside the scan chains, so irq and ahb_hrdata[10] must be masked in scan tests and the new logic is tested by no pattern (review R11). No pattern generation was run.
-- A keystream source that goes on sending after hresetn makes a new keystream of the rest, and its tlast sets bit 10; the specification leaves dropping it to the source, and no bench run sends such a rest (review R2).
-- The glitch figure counts no pulse shorter than a gate's delay, and replays each tile alone with its constraints' output load ([runs/glitch_power.rst](runs/glitch_power.rst)). The bound of 86.5 mW in check-glitch has no bad input of its own.
+- The derivative's hresetn to mac_tready and sts_tready path crosses the die, and the last layout stage turns its buffer pairs into inverter pairs to meet it (review T1). The flow and the project's timing checks read it with the ports' reference clock path underated, as the sign-off counts port budgets ([runs/two_row_3.0.rst](runs/two_row_3.0.rst)).
+- No package rule for a bump's distance from the die's edge was available; the derivative keeps each 16 um pad inside the die (review T4). Its strip has three VDD_AO bumps.
+- The trunk and spines of both tops are routed at the least width, not at the double width of their rule, and the trunk's slew at the north spine root is about 112 ps at SS (review T5). The sign-off's clock and electrical limits pass.
+- A few tile outputs meet always-on buffers before their clamp, and each scan output clamp has one ahead of it, at both tops, so those buffers see a floating input while VDD_TX is off; the UPF check allows buffers there (review T6).
+- At FF the derivative's north row runs about 19.5 ps behind its south row, because the south spine's delay buffers do not track the trunk's wire (review T8). Two spare groups fall in the SRAM pairs' logic columns (review T13).
+- The glitch figure counts no pulse shorter than a gate's delay, and replays each tile alone with its constraints' output load ([runs/glitch_power.rst](runs/glitch_power.rst)).
 - test=drain's check of the tile outputs runs in `make bench` only, and the one cycle by which release 2.0 differs from release 1.1 there shows with some seeds only ([doc/verification.rst](doc/verification.rst), Not covered).
-- The top's worst hold, on the tiles' scan inputs in func at FF, is met by 3.1 ps.
-- The reset sweep across a START's crossing is a two-state simulation at one ratio of the clocks, so it models no metastable sample ([doc/verification.rst](doc/verification.rst), Reset across a START's crossing).
+- The reset sweep across a START's crossing and the keystream reset test are two-state simulations, so they model no metastable sample ([doc/verification.rst](doc/verification.rst)).
 - The pin check states changes by level and kind and does not compare the size of a pin's shape.
-- The SRAM has a typical Liberty view only, so every figure that depends on its timing or power is an estimate, and the top's SS and FF views are marked as estimates in the hand-off.
+- The SRAM has a typical Liberty view only, so every figure that depends on its timing or power is an estimate, and the tops' SS and FF views are marked as estimates in the hand-off.
 - OpenROAD's own read_upf refuses the UPF files at their first line. The layout tool's read_upf takes every statement, and the UPF check stands in ([doc/plan.rst](doc/plan.rst), Power intent).
 - The bench's time moves with the machine's load. Above the sign-off's 40 s it notes the excess.
-- Release 1.0's weaknesses stay in release 1.0 as released: its UPF names the synthesized _07004_, and two of its exceptions are wider than their reasons.
+- Release 1.0's weaknesses stay in release 1.0 as released: its UPF names the synthesized _07004_, and two of its exceptions are wider than their reasons. Release 2.1's open items on its ECO (13 masks, the two unscanned registers) stay with release 2.1.
 
 ## Hand-off
 
-`make handoff` builds both levels' views from their final databases into `build/handoff/tse_tile` and `build/handoff/tse_top` (the base top), and `make handoff-eco` the ECO top's into `build/handoff/tse_top_eco`: GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist plain and with supply pins, the SPEF (the kit has one extraction corner), the SDC of each mode and the UPF, with a MANIFEST of sizes, sha256 checksums and the commit. None of it is committed. The tile's views are those that the top was built and signed off with, checked by their hashes. [doc/integration.rst](doc/integration.rst) gives the outline, pins, supplies, clocks, resets, power sequence, scan hookup and timing modes as chip integration needs them, and what changes with releases 2.0 and 2.1.
+`make handoff` builds the views of the tile and both tops from their final databases into `build/handoff/tse_tile`, `build/handoff/tse_top` and `build/handoff/tse_top_two_row`: GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist plain and with supply pins, the SPEF (the kit has one extraction corner), the SDC of each mode and the UPF, with a MANIFEST of sizes, sha256 checksums and the commit. The two-row top's files carry the design's name, tse_top. None of it is committed. The tile's views are those that both tops were built and signed off with, checked by their hashes. [doc/integration.rst](doc/integration.rst) gives the outlines, pins by edge, supplies and bumps, clocks, resets, power sequence, scan hookup and timing modes as chip integration needs them, and what changes with releases 2.0, 2.1 and 3.0.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels and on the patched copy of the ECO top, the bench with the clock gate probe and its bad inputs, the reset sweep across a START's crossing and its bad input, the flow at full size at both levels with the project's floorplan, flow, early constraint and pin checks, the equivalence check, and the patched bench with the interrupt's bad cases, the ECO on the base top and its equivalence with the patched RTL, and ends with a line that counts the steps passed and failed.
+The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs the sign-off command's lock, design, bench, coverage and mutant checks on the tile and on tse_top (the two-row top has the same RTL and bench), the bench with the clock gate probe and its bad inputs, the reset sweep across a START's crossing and the keystream reset test with their bad inputs, the flow at full size for the tile and both tops through their final layouts and views, with the project's floorplan, flow, early sign-off, clock report, pin and bump checks, and the equivalence check, and ends with a line that counts the steps passed and failed.
 
 | command | what it does |
 |---|---|
 | `make bench` | builds the testbench with the clock gate and tile probes in Verilator and runs its thirteen runs |
-| `make check-start-reset` | hresetn at 122 offsets across a START's crossing, with the enables that each START takes checked |
+| `make check-start-reset`, `make check-keystream-reset` | hresetn at 122 offsets across a START's crossing; a keystream cut by hresetn at five word positions and its rest sent after it |
 | `make ci` | the CI steps above |
-| `make views-tile views-top` | both levels through routing, ECO, GDS and their views; each stage is redone only when the content of what it reads has changed |
-| `make handoff` | the hand-off views of both levels, with their manifests |
-| `make signoff` | both levels to GDS with the hand-off, the ECO, the sign-off command on each level and on the ECO top, every project check and its bad inputs on the base and on the ECO top, the glitch check, the flow's checks and the ECO top's hand-off |
-| `make eco-top-spares` | the patched copy, its synthesis, the spare mapping with its proof (`make eco-map`) and the ECO on the base top to GDS |
-| `make eco-checks`, `make eco-bench` | the project's checks, and the patched bench with the interrupt's bad cases, in the patched copy on the ECO top |
-| `make eco-paths` | the slack of the paths that the ECO changes, before and after, in every mode at SS and FF |
-| `make check-glitch` | the tiles' glitch power, from replays of the routed tile with and without its delays, after `make check-power` |
-| `make checks` | the project's own checks: bench with probe, reset sweep, scan shift, four-state isolation and reset, flat timing, idle power, power breakdown, Vt share and floorplan, equivalence, UPF, pins |
-| `make checks-bad` | each of those checks on its bad inputs, each of which must fail |
+| `make views-tile views-top views-two-row` | the tile and both tops through routing, ECO, GDS and their views; each stage is redone only when the content of what it reads has changed |
+| `make handoff` | the hand-off views of the tile and both tops, with their manifests |
+| `make signoff` | the tile and both tops to GDS with the hand-off, the sign-off command on each, every project check and its bad inputs on both tops, the glitch check and the flow's checks |
+| `make checks`, `make checks-bad` | the project's own checks on tse_top, or with `TOP_LEVEL=tse_top_two_row` on the derivative: bench with probe, reset sweeps, scan shift, four-state isolation and reset, flat timing, idle power, power breakdown, Vt share and floorplan, equivalence, UPF, pins; and each on its bad inputs, which must fail |
+| `make check-glitch` | the tiles' glitch power, from replays of the routed tile with and without its delays, after `make check-power` (with `TOP_LEVEL` as above) |
 | `make power-breakdown` | the workload's power by level, unit and kind, after `make check-power` |
-| `make exception-report` | the endpoints that each timing exception of the top covers in each mode, with their clocks, on the final top |
-| `make pictures`, `make picture-eco` | the layout pictures of both levels, and of the ECO top |
+| `make clock-report` | DAC row insertion of both tops against its 220 ps budget, and the strip's balance |
+| `make exception-report` | the endpoints that each timing exception covers in each mode, on both final tops |
+| `make bump-sources-two-row`, `make pin-table-two-row` | the two-row top's bumps for the sign-off (signoff/tse_top_two_row.bumps.toml) and its pin table (flow/pins/tse_top_two_row.tsv), both generated and committed |
+| `make pictures` | the layout pictures of the tile and both tops |
 
 Tools that the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator, KLayout, and the synthesis, layout, four-state simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the plan, with the floorplan, clocking, power grid, power intent, test structure, the power changes of release 2.0 and the spare cells of release 2.1, and their derivations
+- [doc/plan.rst](doc/plan.rst): the plan, with the floorplan, clocking, power grid, power intent, test structure, the power changes of release 2.0, the spare cells of release 2.1 and the two-row top of release 3.0, and their derivations
 - [doc/interface.rst](doc/interface.rst): ports, registers, packet format, power sequence, resets and the order of requests
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip
 - [doc/verification.rst](doc/verification.rst): the testbench, its runs, what they cover and the mutants

@@ -109,7 +109,7 @@ Each column comes from its release's clean run: release 1.0 from commit 9ac8c7e 
 
 Closed in release 3.0:
 
-- IRQ_STATUS bit 10 in the RTL, scanned (release 2.1's review R11), with tb/ and model/ equal to the locked bench and model, and the ECO off main.
+- IRQ_STATUS bit 10 in the RTL, scanned (release 2.1's review R11), with tb/ and model/ equal to the locked bench and model, and the ECO off main. tb/pending, which held the locked row while the release was in work, is gone, since nothing fails under it; the release runs were made with it in place and had nothing pending.
 - The two-row derivative tse_top_two_row, signed off, in 331.344 x 217.08 um (71,928 um2 against the limit of 73,300 um2, 1.53 to 1), with the same tile, and tse_top signed off again from the folded RTL with its layout unchanged by the derivative's commits.
 - Review T1 to T15 of the derivative's plan, with the fixes and covers in [doc/design_review.rst](doc/design_review.rst), and the review of release 2.1 (G1 to G3).
 

@@ -8,7 +8,7 @@ Release 3.0 has one RTL and two outlines of the top, both signed off, with the s
 
 ## Release 3.0
 
-Release 3.0 is commit 925f67a. It takes release 2.1's interrupt into the RTL and adds the two-row derivative of the top.
+Release 3.0 is commit 925f67a; the commits after it add records and documents and drop tb/pending. It takes release 2.1's interrupt into the RTL and adds the two-row derivative of the top.
 
 - IRQ_STATUS and IRQ_ENABLE bit 10 (KS_COMPLETE) are ordinary RTL: release 2.1's model, RTL and bench patches are applied to model/, rtl/, tb/ and designs/, and tb/ and model/ equal the locked bench and model. The two registers are scan flops in the hclk chains (784 flops each), so nothing is masked in scan tests (review R11 of release 2.1). The spare-cell ECO of release 2.1 left main with its patches, configuration and make targets; release 2.1 builds from its commit.
 - The tile is release 2.1's: built from main, its final DEF, netlists, LEF, Liberty views and SPEF are byte for byte those of release 2.1's clean run, and its GDS differs only in the dates of its records ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)).
@@ -25,7 +25,7 @@ signoff run signoff/tse_top.toml --release           SIGNOFF PASS tse_top: 30 pa
 signoff run signoff/tse_top_two_row.toml --release   SIGNOFF PASS tse_top_two_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes) CI_FINAL.
+The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes) and on 925f67a (5 passed, 0 failed, 26.0 minutes); the later commits change only records, documents and tb/pending, whose absence `signoff lock` passes.
 
 ## Release 2.1
 
@@ -115,6 +115,7 @@ Closed in release 3.0:
 
 Open, each with its reason in the document named:
 
+- The clean run of release 3.0 was made from 1038ea7 and ended with exit 2 on a fault of the flat-timing check's labels, which 925f67a mends; a clean run from 925f67a has not been made ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)).
 - Three mutants survive the sign-off's draws, each level above its limit: top 6 (a disabled chain's DAC row clocked through the packet) and top 24 (a tile clock held open after a write), which no port shows and which the clock gate probe of `make bench` catches (bad cases chains_dac_row_ignored and tile_clock_held_open), and tile 95 (a reset of slot_select lost), which no sequence at the top's ports can show ([doc/verification.rst](doc/verification.rst), Mutants).
 - The derivative's hresetn to mac_tready and sts_tready path crosses the die, and the last layout stage turns its buffer pairs into inverter pairs to meet it (review T1). The flow and the project's timing checks read it with the ports' reference clock path underated, as the sign-off counts port budgets ([runs/two_row_3.0.rst](runs/two_row_3.0.rst)).
 - No package rule for a bump's distance from the die's edge was available; the derivative keeps each 16 um pad inside the die (review T4). Its strip has three VDD_AO bumps.

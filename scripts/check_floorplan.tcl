@@ -108,6 +108,13 @@ proc pin_y {name} {
   um [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the clock pin at the centre of the south edge
+proc clock_rule {name} {
+  if {![on_edge $name south] || abs([pin_x $name] - [um [$::die xCenter]]) > 0.01 * [um [$::die dx]]} {
+    fail "pins: $name is not at the south edge centre"
+  }
+}
+
 # a port on one of the edges given, and within a span of y where one is given
 proc edge_rule {name edges {span {}}} {
   set edge [edge_of $name]
@@ -426,9 +433,7 @@ if {$level eq "tse_top"} {
     set name [$port getName]
     if {[$port getSigType] in {POWER GROUND}} continue
     if {$name eq "clk_tx"} {
-      if {![on_edge $name south] || abs([pin_x $name] - [um [$die xCenter]]) > 0.01 * [um [$die dx]]} {
-        fail "pins: clk_tx is not at the south edge centre"
-      }
+      clock_rule $name
     } elseif {[regexp {^dac([0-7])_data\[([0-9]+)\]$} $name -> chain bit]} {
       if {![on_edge $name south]} { fail "pins: $name is not on the south edge" }
       set tile_pin [[dict get $tiles $chain] findITerm "samples\[$bit\]"]
@@ -545,9 +550,7 @@ if {$level eq "tse_top_two_row"} {
     set name [$port getName]
     if {[$port getSigType] in {POWER GROUND}} continue
     if {$name eq "clk_tx"} {
-      if {![on_edge $name south] || abs([pin_x $name] - [um [$die xCenter]]) > 0.01 * [um [$die dx]]} {
-        fail "pins: clk_tx is not at the south edge centre"
-      }
+      clock_rule $name
     } elseif {[regexp {^dac([0-7])_data\[([0-9]+)\]$} $name -> chain bit]} {
       set row [expr {$chain < 4 ? "south" : "north"}]
       edge_rule $name $row

@@ -17,7 +17,7 @@ tse_top_two_row is the same block in an outline of 331.344 x 217.08 um for a mod
 Two-row top
 -----------
 
-The figures of this section come from the layout of the two-row top built from commit 1038ea7, signed off by the sign-off command.
+The figures of this section come from the layout of the two-row top built from commit 1038ea7 and again, byte for byte the same, from commit 0a15dd6 (release 3.0), signed off by the sign-off command.
 
 .. list-table::
    :header-rows: 1

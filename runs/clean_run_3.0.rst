@@ -1,23 +1,17 @@
 Clean run of release 3.0
 ========================
 
-``make signoff THREADS=8 RECORD=--record`` ran on a fresh clone of commit 1038ea7 with an empty build folder, beside a CI run of the same commit. It built the tile and both tops from RTL, wrote the hand-off of all three, ran the sign-off on tse_tile, tse_top and tse_top_two_row with the record written, the project's checks and their bad inputs on each top, the glitch check for each, and the flow's checks, and ended after 122 minutes with exit 2:
+``make signoff THREADS=8`` ran on a fresh clone of commit 0a15dd6 with an empty build folder. It built the tile and both tops from RTL, wrote the hand-off of all three, ran the sign-off on tse_tile, tse_top and tse_top_two_row with their figures compared with the record in runs/signoff.csv, the project's checks and their bad inputs on each top, the glitch check for each, and the flow's checks, and ended after 156 minutes with exit 0 (its last hour beside the release runs, release record of 3.0):
 
 .. code-block:: text
 
-   failed:
-   the project's checks on bad inputs
-   the project's checks on bad inputs, tse_top_two_row
+   SIGNOFF PASS tse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tse_top_two_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Both are check-flat-timing-bad. scripts/port_reference.tcl, sourced into the flat-timing check, looped over early and late in a variable that the check uses for its corner's name, so every line of the check read -late in place of SS or FF, and the bad case's grep for its SS line found nothing. The slacks and verdicts were right: the bad case failed as it must, and the check itself passed at both tops. Commit 925f67a keeps the step in a procedure of its own. From 925f67a, on this run's build, ``make check-flat-timing check-flat-timing-bad`` and the same with TOP_LEVEL=tse_top_two_row both end with exit 0 (tse_top: ``func SS all paths setup 29.4 hold 20.9`` and ``func FF all paths setup 127.8 hold 5.5``, the bad case ``func SS tile to clamp setup -120.2``; tse_top_two_row: ``func SS all paths setup 5.2 hold 25.8`` and ``func FF all paths setup 66.1 hold 8.8``, the bad case ``func SS tile to clamp setup -118.1``). No clean run was made from 925f67a. The sign-off's lines and the checks' figures are in ``clean_run_3.0_signoff.txt`` and ``clean_run_3.0_checks.txt``.
+Every project check passed on both tops and every bad input failed as it must. The sign-off's lines and the checks' figures are in ``clean_run_3.0_signoff.txt`` and ``clean_run_3.0_checks.txt``. The release runs were made from the same clone on this build (release record of 3.0).
 
-.. code-block:: text
-
-   SIGNOFF PASS tse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF PASS tse_top_two_row: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-The record check is not applicable in a run that writes the record. Commit 9f51d03 adds the figures that this run wrote to runs/signoff.csv, and the release runs compare them (release record of 3.0).
+This run's final DEF, final netlist, SPEF, LEF and Liberty views at SS, TT and FF of all three levels are byte for byte those of the earlier clean run of 1038ea7 (last section, cmp), and its hand-off GDS of each level equals that run's but for the dates of the library and structure records (scripts/gds_compare.py: 3,281,949, 7,446,216 and 6,748,822 records equal). So the figures of the next sections, first taken from the run of 1038ea7, are this run's too; the checks' lines in ``clean_run_3.0_checks.txt`` give the same values.
 
 The tile
 --------
@@ -106,3 +100,24 @@ The two-row top
      - 254 cells in 16 groups, all in the strip
 
 The SLVT share of its own cells, 22.0%, is nearly twice the 5:1 top's and under the limit of 25%. Its cause was not analysed.
+
+Earlier clean run of 1038ea7
+----------------------------
+
+``make signoff THREADS=8 RECORD=--record`` ran on a fresh clone of commit 1038ea7 with an empty build folder, beside a CI run of the same commit, and ended after 122 minutes with exit 2:
+
+.. code-block:: text
+
+   failed:
+   the project's checks on bad inputs
+   the project's checks on bad inputs, tse_top_two_row
+
+Both are check-flat-timing-bad. scripts/port_reference.tcl, sourced into the flat-timing check, looped over early and late in a variable that the check uses for its corner's name, so every line of the check read -late in place of SS or FF, and the bad case's grep for its SS line found nothing. The slacks and verdicts were right: the bad case failed as it must, and the check itself passed at both tops. Commit 925f67a keeps the step in a procedure of its own. From 925f67a, on this run's build, ``make check-flat-timing check-flat-timing-bad`` and the same with TOP_LEVEL=tse_top_two_row both end with exit 0 (tse_top: ``func SS all paths setup 29.4 hold 20.9`` and ``func FF all paths setup 127.8 hold 5.5``, the bad case ``func SS tile to clamp setup -120.2``; tse_top_two_row: ``func SS all paths setup 5.2 hold 25.8`` and ``func FF all paths setup 66.1 hold 8.8``, the bad case ``func SS tile to clamp setup -118.1``). Its sign-off lines and checks' figures are in ``clean_run_3.0_1038ea7_signoff.txt`` and ``clean_run_3.0_1038ea7_checks.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS tse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS tse_top_two_row: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The record check is not applicable in a run that writes the record. Commit 9f51d03 adds the figures that this run wrote to runs/signoff.csv, and the clean run of 0a15dd6 and both sets of release runs compare them.

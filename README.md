@@ -8,7 +8,7 @@ Release 3.0 has one RTL and two outlines of the top, both signed off, with the s
 
 ## Release 3.0
 
-Release 3.0 is commit 925f67a; the commits after it add records and documents and drop tb/pending. It takes release 2.1's interrupt into the RTL and adds the two-row derivative of the top.
+Release 3.0 is commit 0a15dd6. The commits after 925f67a add records and documents, drop tb/pending and give the floorplan check one clock pin rule for both tops (0a15dd6); the commits after 0a15dd6 add only records and documents. It takes release 2.1's interrupt into the RTL and adds the two-row derivative of the top.
 
 - IRQ_STATUS and IRQ_ENABLE bit 10 (KS_COMPLETE) are ordinary RTL: release 2.1's model, RTL and bench patches are applied to model/, rtl/, tb/ and designs/, and tb/ and model/ equal the locked bench and model. The two registers are scan flops in the hclk chains (784 flops each), so nothing is masked in scan tests (review R11 of release 2.1). The spare-cell ECO of release 2.1 left main with its patches, configuration and make targets; release 2.1 builds from its commit.
 - The tile is release 2.1's: built from main, its final DEF, netlists, LEF, Liberty views and SPEF are byte for byte those of release 2.1's clean run, and its GDS differs only in the dates of its records ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)).
@@ -17,7 +17,7 @@ Release 3.0 is commit 925f67a; the commits after it add records and documents an
 - Review of release 2.1: check-glitch's 86.5 mW bound has a bad input of its own (G1), a directed test cuts a keystream with hresetn and checks the rest against the interface specification (G2, `make check-keystream-reset`), and the ECO's stale layer setting left main with it (G3).
 - Every project check runs on both tops (`make checks TOP_LEVEL=tse_top_two_row`), each with its own figures: floorplan, pins against the derivative's own table, scan, isolation, UPF, flat timing, power and glitch power, Vt share, DAC insertion and equivalence.
 
-Its layouts, hand-off views and figures come from the clean run of release 3.0, `make signoff THREADS=8 RECORD=--record` on a fresh clone of commit 1038ea7 with an empty build folder, which built the tile and both tops, wrote the hand-off of all three, ran the sign-off on each with the record written, every project check on both tops with their bad inputs, both glitch checks and the flow's checks, in 122 minutes ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)). It ended with exit 2, because check-flat-timing-bad failed at both tops: the step that takes the derates off the ports' reference clock path, sourced into the flat-timing check, overwrote the check's corner name, so every line read -late and the bad case's SS line was not found, while every slack and verdict was right. Commit 925f67a keeps that step in a procedure of its own, and check-flat-timing and check-flat-timing-bad, run again from 925f67a on the clean run's build, pass at both tops. No clean run was made from 925f67a. Commit 9f51d03 adds the figures that the clean run recorded, and the release runs were made from it on that build; the files that the sign-off reads are the same in 925f67a ([runs/release_3.0.rst](runs/release_3.0.rst)):
+Its layouts, hand-off views and figures come from the clean run of release 3.0, `make signoff THREADS=8` on a fresh clone of commit 0a15dd6 with an empty build folder, which built the tile and both tops, wrote the hand-off of all three, ran the sign-off on each with its figures compared with the record, every project check on both tops with their bad inputs, both glitch checks and the flow's checks, and ended with exit 0 in 156 minutes ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)). Its final DEF, netlists, SPEF, LEF and Liberty views of all three levels are byte for byte those of an earlier clean run of 1038ea7, which wrote the record (commit 9f51d03 adds it to runs/signoff.csv) and ended with exit 2 on a fault of the flat-timing check's labels that 925f67a mends. The release runs were made from 0a15dd6 on the clean run's build ([runs/release_3.0.rst](runs/release_3.0.rst)):
 
 ```
 signoff run signoff/tse_tile.toml --release          SIGNOFF PASS tse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -25,7 +25,7 @@ signoff run signoff/tse_top.toml --release           SIGNOFF PASS tse_top: 30 pa
 signoff run signoff/tse_top_two_row.toml --release   SIGNOFF PASS tse_top_two_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes) and on 925f67a (5 passed, 0 failed, 26.0 minutes); the later commits change only records, documents and tb/pending, whose absence `signoff lock` passes.
+The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes), on 925f67a (26.0 minutes) and on 0a15dd6 (5 passed, 0 failed); `signoff lock` passes.
 
 ## Release 2.1
 
@@ -73,7 +73,7 @@ Release 1.1 added CHAINS as a functional ECO on release 1.0's routed top (209 ce
 
 ## Targets and results
 
-Each column comes from its release's clean run: release 1.0 from commit 9ac8c7e ([runs/clean_run.rst](runs/clean_run.rst)), release 1.1 from commit b3fd983 on its ECO top, with the tile of release 1.0 ([runs/clean_run_1.1.rst](runs/clean_run_1.1.rst)), release 2.0 from commit f95496b ([runs/clean_run_2.0.rst](runs/clean_run_2.0.rst)), release 2.1 from commit 7be4057, the base and the ECO top ([runs/clean_run_2.1.rst](runs/clean_run_2.1.rst)), and release 3.0 from commit 1038ea7, tse_top and tse_top_two_row with the tile ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)). Each figure is from the sign-off of the level named or from the project check named.
+Each column comes from its release's clean run: release 1.0 from commit 9ac8c7e ([runs/clean_run.rst](runs/clean_run.rst)), release 1.1 from commit b3fd983 on its ECO top, with the tile of release 1.0 ([runs/clean_run_1.1.rst](runs/clean_run_1.1.rst)), release 2.0 from commit f95496b ([runs/clean_run_2.0.rst](runs/clean_run_2.0.rst)), release 2.1 from commit 7be4057, the base and the ECO top ([runs/clean_run_2.1.rst](runs/clean_run_2.1.rst)), and release 3.0 from commit 0a15dd6 (the same layouts and figures as its earlier clean run of 1038ea7), tse_top and tse_top_two_row with the tile ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)). Each figure is from the sign-off of the level named or from the project check named.
 
 | target | limit | release 1.0 | release 1.1 | release 2.0 | release 2.1 | release 3.0, tse_top | release 3.0, tse_top_two_row | from |
 |---|---|---|---|---|---|---|---|---|
@@ -112,10 +112,10 @@ Closed in release 3.0:
 - IRQ_STATUS bit 10 in the RTL, scanned (release 2.1's review R11), with tb/ and model/ equal to the locked bench and model, and the ECO off main. tb/pending, which held the locked row while the release was in work, is gone, since nothing fails under it; the release runs were made with it in place and had nothing pending.
 - The two-row derivative tse_top_two_row, signed off, in 331.344 x 217.08 um (71,928 um2 against the limit of 73,300 um2, 1.53 to 1), with the same tile, and tse_top signed off again from the folded RTL with its layout unchanged by the derivative's commits.
 - Review T1 to T15 of the derivative's plan, with the fixes and covers in [doc/design_review.rst](doc/design_review.rst), and the review of release 2.1 (G1 to G3).
+- The clean run of release 3.0: `make signoff THREADS=8` on a fresh clone of 0a15dd6 with an empty build folder ended with exit 0, with SIGNOFF PASS on all three levels, every project check on both tops and the release runs ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst), [runs/release_3.0.rst](runs/release_3.0.rst)).
 
 Open, each with its reason in the document named:
 
-- The clean run of release 3.0 was made from 1038ea7 and ended with exit 2 on a fault of the flat-timing check's labels, which 925f67a mends; a clean run from 925f67a has not been made ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst)).
 - Three mutants survive the sign-off's draws, each level above its limit: top 6 (a disabled chain's DAC row clocked through the packet) and top 24 (a tile clock held open after a write), which no port shows and which the clock gate probe of `make bench` catches (bad cases chains_dac_row_ignored and tile_clock_held_open), and tile 95 (a reset of slot_select lost), which no sequence at the top's ports can show ([doc/verification.rst](doc/verification.rst), Mutants).
 - The derivative's hresetn to mac_tready and sts_tready path crosses the die, and the last layout stage turns its buffer pairs into inverter pairs to meet it (review T1). The flow and the project's timing checks read it with the ports' reference clock path underated, as the sign-off counts port budgets ([runs/two_row_3.0.rst](runs/two_row_3.0.rst)).
 - No package rule for a bump's distance from the die's edge was available; the derivative keeps each 16 um pad inside the die (review T4). Its strip has three VDD_AO bumps.

@@ -25,7 +25,7 @@ signoff run signoff/tse_top.toml --release           SIGNOFF PASS tse_top: 30 pa
 signoff run signoff/tse_top_two_row.toml --release   SIGNOFF PASS tse_top_two_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes), on 925f67a (26.0 minutes) and on 0a15dd6 (5 passed, 0 failed); `signoff lock` passes.
+The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes), on 925f67a (26.0 minutes) on 0a15dd6 (5 passed, 0 failed) and on 742eec4, which adds this release's records (5 passed, 0 failed, 30 minutes); `signoff lock` passes.
 
 ## Release 2.1
 

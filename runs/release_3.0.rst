@@ -22,7 +22,7 @@ The tops' levels check found the tile's run of the clean run (build/signoff/tse_
 Earlier release runs from 9f51d03
 ---------------------------------
 
-Commit 9f51d03 adds the sign-off figures that the clean run of 1038ea7 recorded (clean run of release 3.0) to runs/signoff.csv. The release runs were made from a checkout of 9f51d03 on that clean run's build, each with an --out of its own, the tile's first and then both tops side by side. The files that the sign-off reads are those of 1038ea7, since the commits between add only documents, records and the hand-off's manifest text. Each compared its figures with the record and passed:
+Commit 9f51d03 adds the sign-off figures that the clean run of 1038ea7 recorded (clean run of release 3.0, Earlier clean run of 1038ea7) to runs/signoff.csv. The release runs were made from a checkout of 9f51d03 on that clean run's build, each with an --out of its own, the tile's first and then both tops side by side. The files that the sign-off reads are those of 1038ea7, since the commits between add only documents, records and the hand-off's manifest text. Each compared its figures with the record and passed:
 
 .. code-block:: text
 

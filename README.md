@@ -25,7 +25,7 @@ signoff run signoff/tse_top.toml --release           SIGNOFF PASS tse_top: 30 pa
 signoff run signoff/tse_top_two_row.toml --release   SIGNOFF PASS tse_top_two_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes), on 925f67a (26.0 minutes) on 0a15dd6 (5 passed, 0 failed) and on 742eec4, which adds this release's records (5 passed, 0 failed, 30 minutes); `signoff lock` passes.
+The tile and both tops are signed off, and every project check passes on both tops. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on 1038ea7 (5 passed, 0 failed, 24.7 minutes), on 925f67a (26.0 minutes), on 0a15dd6 (5 passed, 0 failed) and on 742eec4, which adds this release's records (5 passed, 0 failed, 30 minutes); `signoff lock` passes.
 
 ## Release 2.1
 
@@ -109,7 +109,7 @@ Each column comes from its release's clean run: release 1.0 from commit 9ac8c7e 
 
 Closed in release 3.0:
 
-- IRQ_STATUS bit 10 in the RTL, scanned (release 2.1's review R11), with tb/ and model/ equal to the locked bench and model, and the ECO off main. tb/pending, which held the locked row while the release was in work, is gone, since nothing fails under it; the release runs were made with it in place and had nothing pending.
+- IRQ_STATUS bit 10 in the RTL, scanned (release 2.1's review R11), with tb/ and model/ equal to the locked bench and model, and the ECO off main. tb/pending, which held the locked row while the release was in work, is gone, since nothing fails under it; the earlier release runs from 9f51d03 were made with it in place and had nothing pending, and the clean run and release runs of 0a15dd6 without it.
 - The two-row derivative tse_top_two_row, signed off, in 331.344 x 217.08 um (71,928 um2 against the limit of 73,300 um2, 1.53 to 1), with the same tile, and tse_top signed off again from the folded RTL with its layout unchanged by the derivative's commits.
 - Review T1 to T15 of the derivative's plan, with the fixes and covers in [doc/design_review.rst](doc/design_review.rst), and the review of release 2.1 (G1 to G3).
 - The clean run of release 3.0: `make signoff THREADS=8` on a fresh clone of 0a15dd6 with an empty build folder ended with exit 0, with SIGNOFF PASS on all three levels, every project check on both tops and the release runs ([runs/clean_run_3.0.rst](runs/clean_run_3.0.rst), [runs/release_3.0.rst](runs/release_3.0.rst)).

@@ -267,6 +267,10 @@ check-flow-bad: views-tile
 		$(call routed_session,tse_tile,scripts/check_flow.tcl,func) > build/flow/flow_bad_pending.txt 2>&1; test $$? -eq 1
 	grep -q "^PENDING setup slack of func at slow is -.* (tse_tile:slack:setup/func/SS)" build/flow/flow_bad_pending.txt
 	! grep -q "^FAIL setup slack" build/flow/flow_bad_pending.txt
+	@CHECK_SPOIL=tests/cases/reference_clock_ocv.tcl $(call routed_session,tse_tile,scripts/check_flow.tcl,func) \
+		> build/flow/flow_bad_reference.txt 2>&1; test $$? -eq 1
+	grep -q "^FAIL setup slack of func at slow is -.*, from .* to .*partial_sum" build/flow/flow_bad_reference.txt
+	grep -q "^FAIL hold slack of func at fast is -" build/flow/flow_bad_reference.txt
 
 # constraints and taps of each placed level, by the sign-off's early run
 early: place-tile place-top place-two-row

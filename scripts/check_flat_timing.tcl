@@ -25,9 +25,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Once the trees are built, the port budgets count from the mean clock
-# arrival, which the constraints then take from a register clock pin.
+# arrival, which the constraints take from a register clock pin, and which is
+# given to them again here as a number once the parasitics are in.
 set propagated [expr {$::env(CHECK_CLOCK_TREE) eq "propagated"}]
 set ::clock_tree_built $propagated
+source scripts/port_reference.tcl
 read_sdc constraints/tse_top.$mode.sdc
 read_spef $netlists/tse_top.spef
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -35,9 +37,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 if {$propagated} {
   set_propagated_clock [all_clocks]
-  if {[info commands at_mean_arrival] ne ""} {
-    source scripts/port_reference.tcl
-  }
+  port_delays_from_mean
 }
 if {[info exists ::env(CHECK_SPOIL)]} {
   source $::env(CHECK_SPOIL)
@@ -49,16 +49,20 @@ proc worst {paths} {
 }
 
 # every path, then the paths that cross a tile's border
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-puts [format "%-9s %-4s all paths           setup %8.1f  hold %8.1f" $mode $corner $setup $hold]
-foreach {check slack delay} [list setup $setup max hold $hold min] {
-  if {$slack < 0} {
-    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
-    fail [format "%s %s: %s slack %.1f ps from %s to %s" $mode $corner $check $slack \
+foreach {check delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+  if {![llength $path]} {
+    fail "$mode $corner: no $check path"
+    set $check none
+    continue
+  }
+  set $check [format %.1f [get_property $path slack]]
+  if {[get_property $path slack] < 0} {
+    fail [format "%s %s: %s slack %.1f ps from %s to %s" $mode $corner $check [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+puts [format "%-9s %-4s all paths           setup %8s  hold %8s" $mode $corner $setup $hold]
 
 set inputs [get_pins {u_tile*/chip_* u_tile*/cfg_* u_tile*/tile_rst_n}]
 set outputs [get_pins {u_tile*/samples*}]

@@ -66,6 +66,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 if {$routed} {
   set ::clock_tree_built 1
 }
+source scripts/port_reference.tcl
 read_sdc constraints/$::env(CHECK_DESIGN).$mode.sdc
 if {[info exists ::env(CHECK_SPOIL)]} {
   source $::env(CHECK_SPOIL)
@@ -75,9 +76,6 @@ if {$routed} {
     read_spef -corner $corner $::env(CHECK_SPEF)
   }
   set_propagated_clock [all_clocks]
-  if {[info commands at_mean_arrival] ne ""} {
-    source scripts/port_reference.tcl
-  }
 }
 
 # unconstrained endpoints and other gaps; an endpoint or port that only a
@@ -191,14 +189,22 @@ if {!$routed} {
   }
   puts "router DRC markers: $markers"
 
-  # slack at each corner
+  # slack at each corner, with the port budgets from that corner's mean
+  # clock arrival
   foreach corner {slow fast} {
+    port_delays_from_mean $corner
     foreach {side check} {max setup min hold} {
-      set slack [worst_slack -$side -corner $corner]
+      set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+      if {![llength $path]} {
+        fail slack $check/$mode/[dict get {slow SS fast FF} $corner] "no $check path of $mode at $corner"
+        continue
+      }
+      set slack [get_property $path slack]
       puts [format "%s slack of %s at %s: %.1f ps" $check $mode $corner $slack]
       if {$slack < 0} {
         fail slack $check/$mode/[dict get {slow SS fast FF} $corner] \
-          [format "%s slack of %s at %s is %.1f ps" $check $mode $corner $slack]
+          [format "%s slack of %s at %s is %.1f ps, from %s to %s" $check $mode $corner $slack \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
       }
     }
   }

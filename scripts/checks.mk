@@ -212,12 +212,17 @@ check-flat-timing: check-netlists
 	$(foreach mode,func tiles_off shift,$(foreach corner,SS FF,$(call flat_timing,$(mode),$(corner),$(CHECK_NETLISTS),$(CHECKS)/timing))) \
 	exit $$status
 
-# a slow tile must fail
+# a slow tile must fail, and so must variation on the clock paths to the
+# registers that the port budgets name
 check-flat-timing-bad: check-netlists
 	status=0; \
 	$(call flat_timing,func,SS,$(CHECK_NETLISTS),$(CHECKS)/bad/timing,tests/cases/flat_timing_slow_tile.tcl) \
 	test $$status -ne 0
 	grep '^func  *SS  *tile to clamp  *setup  *-' $(CHECKS)/bad/timing/func_SS.log
+	status=0; \
+	$(call flat_timing,func,SS,$(CHECK_NETLISTS),$(CHECKS)/bad/reference,tests/cases/reference_clock_ocv.tcl) \
+	test $$status -ne 0
+	grep '^FAIL func SS: setup slack -[0-9.]* ps from ' $(CHECKS)/bad/reference/func_SS.log
 
 # idle power against the workload
 

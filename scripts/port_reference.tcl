@@ -1,42 +1,73 @@
 # The sign-off counts port budgets from the mean clock arrival at the
-# registers, as a time that no derate moves. The constraints reach it through
-# a reference register's clock pin, whose clock path the timer derates late
-# for the launch and early for the capture of a path between ports. So the
-# cells and nets from each clock's port to its reference pin keep their
-# nominal delays on the clock side.
-proc port_reference_derates {} {
-  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set reference [at_mean_arrival $clock]
-    if {"-reference_pin" ni $reference} continue
-    set pin [lindex $reference end]
-    set cells {}
-    set nets {}
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while {1} {
-      lappend nets [$net getName]
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-      }
-      if {$driver eq "NULL"} break
-      set inst [$driver getInst]
-      lappend cells [$inst getName]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        set input [$inst findITerm CLK]
-      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        set input [$inst findITerm A]
-      } else {
-        break
-      }
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-      set net [$input getNet]
+# registers, a time that no derate moves. The constraints reach it through a
+# reference register's clock pin, whose clock path the timer derates like any
+# other, and whose early and late arrivals differ. So the checks give each of
+# those budgets again from the clock edge plus the mean arrival, and time
+# every path with the full derates. Source this file before the constraints.
+
+# port delays that name a reference pin, as the constraints set them
+set ::reference_delays {}
+foreach command {set_input_delay set_output_delay} {
+  rename $command reference_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    if {"-reference_pin" in $args} {
+      lappend ::reference_delays [list COMMAND $args]
     }
-    foreach bound {-early -late} {
-      set_timing_derate $bound -clock -cell_delay 1.0 [get_cells $cells]
-      set_timing_derate $bound -clock -net_delay 1.0 [get_nets $nets]
-    }
-    puts "port reference of $clock: [get_full_name $pin], [llength $cells] cells of its clock path without derates"
-  }
+    reference_COMMAND {*}$args
+  }]
 }
-port_reference_derates
+
+# Mean arrival of a clock at this level's registers at a corner, midway
+# between early and late. The tiles' registers of a flat top are left out, as
+# the sign-off times the tiles by their views.
+proc mean_arrival {clock corner} {
+  set found [::clock_arrival::sinks $clock]
+  if {$corner eq "" && [dict size $found] == 1} {
+    set corner [lindex [dict keys $found] 0]
+  }
+  if {![dict exists $found $corner]} {
+    error "no arrival of $clock at the registers at corner '$corner'"
+  }
+  set total 0.0
+  set count 0
+  dict for {pin time} [dict get $found $corner] {
+    if {[string match u_tile*/* [get_full_name $pin]]} continue
+    set total [expr {$total + $time}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+# the recorded port delays again, from the clock edge plus the mean arrival
+proc port_delays_from_mean {{corner ""}} {
+  set means {}
+  foreach entry $::reference_delays {
+    lassign $entry command arguments
+    set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
+    if {![dict exists $means $clock]} {
+      dict set means $clock [mean_arrival $clock $corner]
+    }
+    set mean [dict get $means $clock]
+    set words {}
+    set value_seen 0
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+      set word [lindex $arguments $index]
+      if {$word eq "-reference_pin"} {
+        incr index
+      } elseif {$word eq "-clock"} {
+        incr index
+        lappend words $word [lindex $arguments $index]
+      } elseif {!$value_seen && [string is double -strict $word]} {
+        set value_seen 1
+        lappend words [expr {$command eq "set_input_delay" ? $word + $mean : $word - $mean}]
+      } else {
+        lappend words $word
+      }
+    }
+    reference_$command {*}$words
+  }
+  dict for {clock mean} $means {
+    puts [format "port budgets of %s from its mean arrival at %s, %.1f ps" $clock [expr {$corner eq "" ? "this corner" : $corner}] $mean]
+  }
+  dict size $means
+}

@@ -72,8 +72,8 @@
       "+test=ahb+ks_irq",
       "+test=resets",
       "+test=sweep",
-      "+test=power",
-      "+test=chains+drain"
+      "+test=power+handshake+coef_status+lost_write",
+      "+test=chains+drain+drain_write +rounds=12"
     ]
   },
   "spec": "doc/interface.rst",

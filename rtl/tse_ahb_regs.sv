@@ -425,7 +425,7 @@ module tse_ahb_regs import tse_pkg::*; (
     case (selected)
       REG_ID: read_value = CHIP_ID;
       REG_PWR: read_value = {31'd0, power_on};
-      REG_STATUS: read_value = {5'd0, key_words, coef_valid, 3'd0, tiles_off, !tx_down, key_complete, busy, tiles_ready};
+      REG_STATUS: read_value = {5'd0, key_words, coef_valid & {NUM_CHAINS{tiles_ready}}, 3'd0, tiles_off, !tx_down, key_complete, busy, tiles_ready};
       REG_IRQ_STATUS: read_value = {{(32 - IRQ_BITS){1'b0}}, irq_status};
       REG_IRQ_ENABLE: read_value = {{(32 - IRQ_BITS){1'b0}}, irq_enable};
       REG_TS_FIRST: read_value = ts_first_held;

@@ -39,6 +39,7 @@ module tse_cfg_cdc import tse_pkg::*; (
   output logic packet_clock_request,
   output logic [NUM_CHAINS-1:0] tile_clock_request,
   input  logic tiles_ready,
+  input  logic tiles_writable,
   input  logic tiles_off,
   input  logic power_ready,
   input  logic power_off,
@@ -167,8 +168,8 @@ module tse_cfg_cdc import tse_pkg::*; (
   assign held_tile = held_valid && !start_pending && (held_kind == COMMAND_OFFSET || held_kind == COMMAND_COEF);
   assign held_start = held_valid && !start_pending && held_kind == COMMAND_START;
   assign tile_ready = tile_open_age[held_chain] == 2'd2;
-  assign tile_issue = held_tile && tiles_ready && tile_ready;
-  assign tile_drop = held_tile && !tiles_ready;
+  assign tile_issue = held_tile && tiles_writable && tile_ready;
+  assign tile_drop = held_tile && !tiles_writable;
 
   // a start waits for the drain of an aborted packet
   assign start_pop = held_start && !packet_open;

@@ -12,6 +12,7 @@ module tse_power_ctrl import tse_pkg::*; (
   output logic clamp_open,
   output logic [NUM_CHAINS-1:0] tile_clock_enable,
   output logic tiles_ready,
+  output logic tiles_writable,
   output logic tiles_off,
   output logic power_ready,
   output logic power_off,
@@ -42,6 +43,7 @@ module tse_power_ctrl import tse_pkg::*; (
   logic dwell_full;
   logic dwell_carry;
   logic request;
+  logic settled;
   logic powered;
   logic waiting;
 
@@ -63,15 +65,13 @@ module tse_power_ctrl import tse_pkg::*; (
     next_state = state;
     case (state)
       STATE_OFF: begin
-        if (power_request) begin
+        if (power_request && !good) begin
           next_state = STATE_UP;
         end
       end
       STATE_UP: begin
-        if (!power_request) begin
-          next_state = STATE_DOWN;
-        end else if (good) begin
-          next_state = STATE_RESET;
+        if (good) begin
+          next_state = power_request ? STATE_RESET : STATE_DOWN;
         end
       end
       STATE_RESET: begin
@@ -94,7 +94,7 @@ module tse_power_ctrl import tse_pkg::*; (
         end
       end
       default: begin
-        if (!good) begin
+        if (!good && settled) begin
           next_state = STATE_OFF;
         end
       end
@@ -137,6 +137,18 @@ module tse_power_ctrl import tse_pkg::*; (
     end
   end
 
+  // A request that tx_resetn withdrew can still be answered, so after the
+  // reset DOWN takes a low rail as the end of the handshake only once the
+  // pmic's bound has passed. The dwell runs from the release, as the reset
+  // leaves the state in DOWN.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled <= 1'b0;
+    end else if (dwell == 12'(POWER_BOUND_CYCLES)) begin
+      settled <= 1'b1;
+    end
+  end
+
   // the end of RESET and RELEASE is found a cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n || entry) begin
@@ -168,6 +180,9 @@ module tse_power_ctrl import tse_pkg::*; (
       end
     end
   end
+
+  // a tile write goes out only if the tiles stay on for the next cycle
+  assign tiles_writable = tiles_ready && next_state == STATE_ON;
 
   // test mode keeps the supply up and follows the raw rail for the clamps
   assign pwr_tx_req = request || test_mode;

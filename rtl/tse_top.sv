@@ -104,6 +104,7 @@ module tse_top import tse_pkg::*; (
   logic packet_clock_request;
   logic [NUM_CHAINS-1:0] tile_clock_request;
   logic tiles_ready;
+  logic tiles_writable;
   logic tiles_off;
   logic power_ready;
   logic power_off;
@@ -379,6 +380,7 @@ module tse_top import tse_pkg::*; (
     .packet_clock_request(packet_clock_request),
     .tile_clock_request(tile_clock_request),
     .tiles_ready(tiles_ready),
+    .tiles_writable(tiles_writable),
     .tiles_off(tiles_off),
     .power_ready(power_ready),
     .power_off(power_off),
@@ -430,6 +432,7 @@ module tse_top import tse_pkg::*; (
     .clamp_open(tile_clamp_open),
     .tile_clock_enable(tile_clock_enable),
     .tiles_ready(tiles_ready),
+    .tiles_writable(tiles_writable),
     .tiles_off(tiles_off),
     .power_ready(power_ready),
     .power_off(power_off),
@@ -696,8 +699,10 @@ module tse_top import tse_pkg::*; (
 
   // A tile takes a coefficient a cycle after its window, so a write may reach
   // a tile in a packet only in an abort's drain, whose DAC rows are cleared.
+  // The DAC clocks run one cycle past the drain, while the windows still hold
+  // its zero chips, so that cycle takes writes too.
   assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)
-    tile_cfg_valid == '0 || !packet_open || dac_clear_all);
+    tile_cfg_valid == '0 || !chain_active || dac_clear_all);
 
   // clamps and tile clocks follow the power state
   assert property (@(posedge clk_tx) disable iff (tx_resetn !== 1'b1 || tx_rst_n !== 1'b1)

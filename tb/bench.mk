@@ -14,7 +14,8 @@ BENCH_CELLS := $(firstword $(wildcard tb/models/icg_cell.sv) $(BENCH_DIR)/models
 	$(firstword $(wildcard tb/models/fakeram_256x64.sv) $(BENCH_DIR)/models/fakeram_256x64.sv)
 
 BENCH_RUNS := test=workload test=idle test=preamble test=sts test=offsets test=packets test=streams \
-	test=ahb+ks_irq test=resets test=sweep test=power test=resets,seed=2 test=chains+drain
+	test=ahb+ks_irq test=resets test=sweep test=power test=resets,seed=2 test=chains+drain \
+	test=handshake test=coef_status test=lost_write test=drain_write
 
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tse_tb
 
@@ -57,7 +58,9 @@ bench-one: $(BENCH_BINARY)
 	@run=$(RUN); $(BENCH_ONE)
 
 # A bad case is the RTL with one sed edit of FILE, on which the run must fail
-# with its message: $(call bench_bad_case,DIR,CASE,FILE,TEST,MESSAGE)
+# with its message: $(call bench_bad_case,DIR,CASE,FILE,TEST,MESSAGE[,LAST]).
+# A run that an RTL assertion stops ends on the simulator's own error line and
+# not on BENCH FAIL, so such a case names that line as LAST.
 define bench_bad_case
 	rm -rf $(1)
 	mkdir -p $(1)/rtl
@@ -67,7 +70,7 @@ define bench_bad_case
 	$(call bench_compile,$(patsubst rtl/%,$(1)/rtl/%,$(BENCH_RTL)),$(1))
 	! $(1)/obj/Vtse_tb +test=$(4) > $(1)/$(4).log 2>&1
 	grep -m1 '$(5)' $(1)/$(4).log
-	grep -q 'BENCH FAIL' $(1)/$(4).log
+	grep -q '$(or $(6),BENCH FAIL)' $(1)/$(4).log
 endef
 
 # The clock gate probe must fail on a tile clock that stays open once tile
@@ -78,7 +81,14 @@ endef
 # the tile probe) on a coefficient write lost while chips are in the window.
 # test=ks_irq must fail on the KS_COMPLETE event never set, on the clear
 # winning over a tlast at the same edge, on irq ignoring the enable of bit
-# 10, and on bit 10 kept through hresetn.
+# 10, and on bit 10 kept through hresetn. test=handshake must fail on a
+# power-up that PWR 0 withdraws before the rail answers, and on a controller
+# that is off right after tx_resetn while the PMIC may still answer the
+# request that the reset withdrew. test=coef_status must fail on COEF_VALID
+# that reads nonzero with TILES_READY at 0, test=lost_write on a tile write
+# issued in the cycle in which the rail's loss takes the tiles out of ON, and
+# test=drain_write on the drain's assertion without the DAC clocks' last
+# cycle.
 BENCH_BAD_DIR := $(BENCH_DIR)/bad
 
 .PHONY: bench-bad
@@ -93,3 +103,8 @@ bench-bad:
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/ks_irq_clear_wins,ks_irq_clear_wins,tse_ahb_regs.sv,ks_irq,clearing write at the tlast: IRQ_STATUS [0-9a-f]* after the write)
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/ks_irq_enable_ignored,ks_irq_enable_ignored,tse_ahb_regs.sv,ks_irq,irq high with every enable but KS_COMPLETE)
 	$(call bench_bad_case,$(BENCH_BAD_DIR)/ks_irq_kept_by_hresetn,ks_irq_kept_by_hresetn,tse_ahb_regs.sv,ks_irq,read IRQ_STATUS 00000400. IRQ_ENABLE 00000000)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/handshake_request_withdrawn,handshake_request_withdrawn,tse_power_ctrl.sv,handshake,pmic: pwr_tx_req fell at tick [0-9]*. [0-9]* cycles after it rose. before pwr_tx_good rose)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/handshake_reset_unsettled,handshake_reset_unsettled,tse_power_ctrl.sv,handshake,pmic: pwr_tx_req rose at tick [0-9]* before pwr_tx_good had answered its rise)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/coef_status_unmasked,coef_status_unmasked,tse_ahb_regs.sv,coef_status,PWR 0: STATUS [0-9a-f]* in the first read with TILES_READY 0)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/lost_write_issued,lost_write_issued,tse_cfg_cdc.sv,lost_write,tse_top.sv:538: Assertion failed in tse_tb.dut.g_chain,Verilog .stop)
+	$(call bench_bad_case,$(BENCH_BAD_DIR)/drain_write_assertion,drain_write_assertion,tse_top.sv,drain_write,tse_top.sv:704: Assertion failed in tse_tb.dut:,Verilog .stop)

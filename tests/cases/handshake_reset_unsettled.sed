@@ -1,0 +1,1 @@
+s/if (!good && settled) begin/if (!good) begin/

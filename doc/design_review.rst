@@ -73,10 +73,10 @@ The plan was reviewed against the requirements before any design work, by readin
      - A new START is accepted only after the previous packet has drained from every chain (48 chip periods after its last chip).
      - tb +test=packets (back-to-back packets changing delays between 31 and 0, every chain checked)
    * - S1
-     - A tx_resetn pulse with the tiles on dropped pwr_tx_req without the power-down sequence, then raised it again and took the old pwr_tx_good high as the answer, and the status still called the lost coefficients valid.
+     - A tx_resetn pulse with the tiles on dropped pwr_tx_req without the power-down sequence, then raised it again and took the old pwr_tx_good high as the answer, and the status still called the lost coefficients valid. In release 3.0 the same held for a tx_resetn before the PMIC had answered: the controller was off a few cycles after the release, and the PMIC's late answer to the withdrawn request was taken as the answer to the next one.
      - high
-     - The power controller resets into DOWN, with pwr_tx_req low until pwr_tx_good is seen low, and powers up only on a new PWR write. TILES_READY and COEF_VALID are cleared when the tiles go down or are reset, and by either reset.
-     - tb +test=power (tx_resetn with the tiles on)
+     - The power controller resets into DOWN with pwr_tx_req low, leaves it only once the PMIC's bound of 2048 cycles has passed since the release and pwr_tx_good is low, and powers up only on a new PWR write. TILES_READY and COEF_VALID are cleared when the tiles go down or are reset, and by either reset.
+     - tb +test=power (tx_resetn with the tiles on), +test=handshake (tx_resetn before the PMIC has answered; bad case handshake_reset_unsettled)
    * - S2
      - After tx_resetn the MAC, which is not reset, held word 12 of an aborted packet valid, and the empty FIFO took it as the next packet's header.
      - high
@@ -380,7 +380,7 @@ The plan of the two-row top (plan, Two-row top (release 3.0)) was then read thro
    * - T1
      - hresetn on the west edge gates mac_tready and sts_tready on the east edge, 331 um apart, within 175 ps. With the repair's buffers and three buffer pairs turned into inverter pairs the path kept 21.4 ps at sign-off, but the flow's timing, which derates the ports' reference clock path, read -14.3 ps, so check-flow and check-flat-timing failed.
      - high
-     - The pin plan of the statement of work stands. The last layout stage gives the path a chain of six inverters of its own across the die and moves the two gates beside their pins (FAR_PATHS, flow/tse_top/far_path.tcl).
+     - The pin plan of the statement of work stands. The last layout stage turns each pair of buffers on the worst path to mac_tready and sts_tready into a pair of inverters (ECO_PORTS, flow/eco.tcl). From release 3.1 the flow and flat-timing checks give the port budgets from the mean clock arrival at each corner, as the sign-off counts them, and time every path with the full derates.
      - sign-off slack (output_setup/func/SS), check-flow and check-flat-timing on the two-row top
    * - T2
      - check-floorplan stopped on the two-row top, because it did not read the settings that the level's config.mk includes, and its pin, row and SRAM rules were tse_top's alone. Every database check judged tse_top alone.

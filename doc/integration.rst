@@ -524,12 +524,12 @@ Resets
 
 Both clocks must run during either reset. The interface specification fixes no order between the two resets, because each domain sees the other's reset through a synchronizer and clears its half of every crossing. STATUS.TX_UP rises 2 or 3 hclk cycles after the clk_tx domain leaves reset. A queued AHB write (PWR, OFFSET, COEF or START) waits with ahb_hreadyout low while TX_UP is 0, so firmware should read TX_UP before its first queued write, to avoid stalling the bus for as long as tx_resetn is held.
 
-After tx_resetn the power controller starts in DOWN with pwr_tx_req low, waits for pwr_tx_good to be low and then rests in OFF. The PMIC must therefore answer pwr_tx_good low at power-on. hresetn alone leaves the tiles powered and keeps their contents.
+After tx_resetn the power controller starts in DOWN with pwr_tx_req low, waits 2048 clk_tx cycles and for pwr_tx_good to be low, and then rests in OFF, so TILES_OFF and PWR_OFF come at least 1.37 us after the release. The PMIC must therefore answer pwr_tx_good low at power-on. hresetn alone leaves the tiles powered and keeps their contents.
 
 Power sequence and isolation
 ----------------------------
 
-The PMIC handshake is four-phase, with both wires asynchronous. pwr_tx_req comes from a register on clk_tx, and pwr_tx_good passes a two-flop synchronizer on clk_tx before use. The PMIC must answer each change of pwr_tx_req within 2048 clk_tx cycles (1.37 us). Otherwise PWR_TIMEOUT is set 2051 cycles after the change and the controller keeps waiting. The controller raises pwr_tx_req only from OFF, which it reaches only with pwr_tx_good low.
+The PMIC handshake is four-phase, with both wires asynchronous. pwr_tx_req comes from a register on clk_tx, and pwr_tx_good passes a two-flop synchronizer on clk_tx before use. The PMIC must answer each change of pwr_tx_req within 2048 clk_tx cycles (1.37 us). Otherwise PWR_TIMEOUT is set 2051 cycles after the change and the controller keeps waiting. The controller raises pwr_tx_req only in OFF with pwr_tx_good low, and lowers it only once pwr_tx_good has risen, or at tx_resetn. A PMIC may answer a request that tx_resetn withdrew, so after the release the controller reaches OFF only once 2048 cycles have passed and pwr_tx_good is low.
 
 The clamps are AND gates in the always-on south band on every tile output, the tiles' scan outputs included. Power-up runs as follows:
 
@@ -538,7 +538,7 @@ The clamps are AND gates in the always-on south band on every tile output, the t
 3. The tile clocks run with the tile reset asserted for 16 cycles, then with the reset released for 8 cycles. The clamps stay set.
 4. The clamps open, STATUS.TILES_READY rises and PWR_READY is set.
 
-Power-down waits until any running packet has drained. The clamps are then set, the tile clocks stop, the tile reset is asserted and pwr_tx_req falls. The controller reaches OFF, and PWR_OFF is set, when pwr_tx_good has fallen. If pwr_tx_good falls while the tiles are on or coming up, the clamps are set in the same cycle as the synchronized level falls, PWR_LOST is set and the controller goes down, and it stays off until the next PWR write. Every DAC lane reads zero between packets and while the tiles are off.
+Power-down waits until any running packet has drained, and a power-down written while the controller still waits for pwr_tx_good to rise waits for it. The clamps are then set, the tile clocks stop, the tile reset is asserted and pwr_tx_req falls. The controller reaches OFF, and PWR_OFF is set, when pwr_tx_good has fallen. If pwr_tx_good falls while the tiles are on or coming up, the clamps are set in the same cycle as the synchronized level falls, PWR_LOST is set and the controller goes down, and it stays off until the next PWR write. Every DAC lane reads zero between packets and while the tiles are off.
 
 Firmware after power-up
 -----------------------

@@ -221,7 +221,7 @@ Every register is 32 bits wide and is accessed only by 32-bit transfers (ahb_hsi
      - CODE0 to CODE7
      - RW, locked
      - [31:0] code chips 16w to 16w + 15, two bits each
-   * - 0x8000 + 0x800c + 0x20p + 4j
+   * - 0x8000 + 0x800 x c + 0x20 x p + 4 x j
      - COEF
      - WO, queued
      - [11:0] h_c[p][j], two's complement
@@ -230,7 +230,7 @@ STS.SEGMENTS above 4 act as 4. Every other address gets an ERROR response, and s
 
 Locked registers can be written only while STATUS.BUSY is 0. A write while BUSY is 1 gets an ERROR response and changes nothing. The packet takes their values when it starts, so they can be prepared for the next packet once BUSY has fallen.
 
-Queued writes (PWR, OFFSET, COEF and START) travel to the clk_tx domain through one command queue of eight entries, which executes them in the order written. A queued write always takes one wait state, in which its write data is taken, and more while the queue is full or STATUS.TX_UP is 0. It then ends with OKAY, or with ERROR for an OFFSET value above 47 or a refused START. OFFSET and COEF writes are refused with an immediate ERROR while STATUS.TILES_READY is 0 or STATUS.BUSY is 1, and so is a COEF address with p above 47 or j of FIR_SPAN or more. A refused write changes nothing. Reads of OFFSET return the last accepted value, and reads of a valid COEF address return zero. BUSY counts as 1 in an address phase that overlaps the last data-phase cycle of an accepted START, so a locked, OFFSET, COEF or START write directly behind it gets ERROR. A write of START with GO at 0 ends OKAY and does nothing. CODE7 bits [31:30] are stored and read back, although chip 127 is never used.
+Queued writes (PWR, OFFSET, COEF and START) travel to the clk_tx domain through one command queue of eight entries behind the write being executed, which executes them in the order written. A queued write always takes one wait state, in which its write data is taken, and more while the queue is full or STATUS.TX_UP is 0. It then ends with OKAY, or with ERROR for an OFFSET value above 47 or a refused START. OFFSET and COEF writes are refused with an immediate ERROR while STATUS.TILES_READY is 0 or STATUS.BUSY is 1, and so is a COEF address with p above 47 or j of FIR_SPAN or more. A refused write changes nothing. Reads of OFFSET return the last value accepted since hresetn (0 after hresetn, although the tiles keep their offsets), and reads of a valid COEF address return zero. BUSY counts as 1 in an address phase that overlaps the last data-phase cycle of an accepted START, so a locked, OFFSET, COEF or START (GO at 1) write directly behind it gets ERROR. A write of START with GO at 0 ends OKAY and does nothing, also while BUSY is 1. CODE7 bits [31:30] are stored and read back, although chip 127 is never used.
 
 STATUS
 ~~~~~~
@@ -305,17 +305,19 @@ Each bit is set by its event and cleared by writing 1 to it. An event in the sam
      - pwr_tx_good fell while the tiles were on
    * - 9
      - TX_RESET
-     - the clk_tx domain was reset
+     - the hclk domain saw the clk_tx domain enter reset, or the clk_tx domain was still in reset in the first cycle after hresetn; a clearing write inside the reset does not set it again
    * - 10
      - KS_COMPLETE
      - KS_COMPLETE rose: the keystream's tlast was accepted and stored (from release 2.1)
+
+An event of the clk_tx domain (DONE, REFUSED, MAC_UNDERRUN, MAC_LENGTH, PWR_READY, PWR_OFF, PWR_TIMEOUT, PWR_LOST) sets its bit at most 2 clk_tx cycles plus 5 hclk cycles after it, and BUSY falls at the same hclk edge as DONE or REFUSED is set.
 
 KS_COMPLETE (bit 10) lets firmware write START without polling STATUS.KS_COMPLETE, although KS_WORDS must still equal the packet's length for the START to be accepted. It is set at the hclk rising edge that accepts a keystream word with sts_tlast high and stores it (sts_tvalid and sts_tready high, the stream not being dropped and the buffer not full), which is exactly the edge at which STATUS.KS_COMPLETE goes from 0 to 1, so a read sees both together. A keystream that overflows the buffer is discarded up to and including its tlast, so it sets STS_OVERFLOW but neither KS_COMPLETE nor bit 10. A read of IRQ_STATUS returns the register as it stands in the read's data phase: an event at the edge that ends the address phase reads as 1, and an event at the edge that ends the data phase reads as 0 and is there for the next read. A clearing write whose data phase ends at the edge of an event leaves the bit set, as for every bit. hresetn clears bit 10 and its enable, and tx_resetn leaves both, although it empties the buffer and clears STATUS.KS_COMPLETE. A tlast that is stored in the cycles between the assertion of tx_resetn and the buffer's clear, up to three hclk cycles, sets bit 10 for a keystream that is then discarded, and TX_RESET follows it, so firmware takes the two together as no keystream. The keystream source must drop the rest of a keystream that hresetn cuts, as an AXI4-Stream master on the same reset does, because the buffer takes words sent after hresetn as a new keystream and a tlast among them sets bit 10. Releases 1.0 to 2.0 have bits 0 to 9 only, and bit 10 of both registers reads 0 there.
 
 Starting a packet
 -----------------
 
-A write of START with GO at 1 is accepted (OKAY) only when all of these hold in its address phase: TX_UP is 1, TILES_READY is 1, BUSY is 0, and, when STS.SEGMENTS is not 0, KS_COMPLETE is 1 and KS_WORDS equals STS.SEGMENTS x (STS.LENGTH + 1). Otherwise it gets an ERROR response and changes nothing. A tlast that is accepted in the same cycle as the address phase is not yet counted. An accepted START sets BUSY and enters the command queue behind every earlier queued write.
+A write of START with GO at 1 is accepted (OKAY) only when all of these hold in its address phase: TX_UP is 1, TILES_READY is 1, BUSY is 0, and, when STS.SEGMENTS is not 0, KS_COMPLETE is 1 and KS_WORDS equals STS.SEGMENTS x (STS.LENGTH + 1). A write in the transfer directly before the START counts for these conditions. Otherwise it gets an ERROR response and changes nothing. A refused START gets ERROR after its one wait state. A tlast that is accepted in the same cycle as the address phase is not yet counted. An accepted START sets BUSY and enters the command queue behind every earlier queued write.
 
 When START reaches the head of the queue with the tiles ready, the packet begins. The clk_tx domain takes the locked registers, the tile clocks and DAC rows of every enabled chain open (see Chain enables), and the first chip enters the broadcast registers 9 or 10 cycles after START reached the head. A START at the head waits while a packet, or the drain after an aborted packet, is still active. If the tiles are not ready at that point (a power-down was queued ahead of it), the START is dropped, REFUSED is set, BUSY falls, and no stream data is used.
 
@@ -374,13 +376,13 @@ The power controller in the clk_tx domain follows PWR.ON as it arrives through t
      - set
      - stopped
      - asserted
-     - ON command: to UP
+     - ON command with pwr_tx_good low: to UP
    * - UP
      - 1
      - set
      - stopped
      - asserted
-     - pwr_tx_good high: to RESET; OFF command: to DOWN
+     - pwr_tx_good high: to RESET, or to DOWN after an OFF command
    * - RESET
      - 1
      - set
@@ -404,11 +406,15 @@ The power controller in the clk_tx domain follows PWR.ON as it arrives through t
      - set
      - stopped
      - asserted
-     - pwr_tx_good low: to OFF
+     - pwr_tx_good low, and after tx_resetn 2048 cycles from the release: to OFF
 
-TILES_READY is high in ON only. If pwr_tx_good falls in RESET, RELEASE or ON, the clamps are set in the same cycle as the synchronized level falls, PWR_LOST is set, and the controller goes to DOWN. It then rests in OFF until a new PWR write, although PWR.ON still reads 1. The PMIC's response bound is 2048 clk_tx cycles in each direction. If pwr_tx_good has not reached the requested level by then in UP or DOWN, PWR_TIMEOUT is set once, 2051 cycles after pwr_tx_req changed (the bound and three cycles for the synchronizer), and the controller keeps waiting. A PWR write sets the requested level. An ON request during DOWN is served once OFF is reached, and an OFF request during RESET or RELEASE is served once ON is reached. PWR_READY and PWR_OFF are set at every entry to ON and OFF, the first OFF after tx_resetn included. An OFF command while a packet runs waits until the packet has drained. A START behind an OFF command is refused as described above, so a start and a power-down never act in the same cycle: whichever was written first is served first.
+TILES_READY is high in ON only. pwr_tx_req rises only in OFF with pwr_tx_good low and falls only once pwr_tx_good has risen, or at tx_resetn. If pwr_tx_good falls in RESET, RELEASE or ON, the clamps are set in the same cycle as the synchronized level falls, PWR_LOST is set, and the controller goes to DOWN. It then rests in OFF until a new PWR write, although PWR.ON still reads 1. A packet during which pwr_tx_good falls runs to its drain with its lanes at zero, and DONE is set. After a loss during a packet, firmware writes PWR.ON again only after DONE.
 
-A tile clock also runs for every OFFSET or COEF write to its chain, from two cycles before the write reaches the tile until five cycles after it. Writes to one chain reach it every second cycle, and a write to another chain follows three cycles later. A write that reaches the clk_tx domain while the controller is not in ON is dropped.
+The PMIC's response bound is 2048 clk_tx cycles in each direction. If pwr_tx_good has not reached the requested level by then in UP or DOWN, PWR_TIMEOUT is set once, 2051 cycles after pwr_tx_req changed (the bound and three cycles for the synchronizer), and the controller keeps waiting. pwr_tx_req is low from the second clk_tx edge after tx_resetn is asserted. The PMIC may still answer a request that the reset withdrew, so after the release the controller waits in DOWN until 2048 cycles have passed and pwr_tx_good is low. PWR_TIMEOUT is set if pwr_tx_good is still high 2051 cycles after the release.
+
+A PWR write sets the requested level when it leaves the queue, so later queued writes do not wait for the drain, and hresetn keeps the level. An ON request during DOWN is served once OFF is reached, an OFF request during UP once pwr_tx_good has risen, and an OFF request during RESET or RELEASE once ON is reached. PWR_READY and PWR_OFF are set at every entry to ON and OFF, the first OFF after tx_resetn included. An OFF command while a packet, or the drain after an aborted packet, runs waits until it has drained. A START behind an OFF command is refused as described above, so a start and a power-down never act in the same cycle: whichever was written first is served first.
+
+A tile clock also runs for every OFFSET or COEF write to its chain, from two cycles before the write reaches the tile until five cycles after it. Writes to one chain reach it every second cycle, and a write to another chain follows three cycles later. A write is dropped if it reaches the clk_tx domain while the controller is not in ON, or if the controller leaves ON before the write reaches its tile.
 
 Resets
 ------
@@ -422,7 +428,7 @@ Resets
      - keeps
    * - hresetn
      - 8 hclk cycles
-     - every hclk register (CHAINS to 0xFF, the rest to zero), the hclk half of every crossing, the keystream buffer, the command queue, BUSY, COEF_VALID, IRQ_STATUS
+     - every hclk register (CHAINS to 0xFF, the rest to zero), the hclk half of every crossing but the synchronizers of TX_UP, TILES_READY and TILES_OFF, which keep sampling, the keystream buffer, the command queue, BUSY, COEF_VALID, IRQ_STATUS
      - the tiles' power state and contents
    * - tx_resetn
      - 32 clk_tx cycles
@@ -432,8 +438,8 @@ Resets
 Both clocks must run during either reset. Each domain sees the other's reset through a synchronizer and clears its half of every crossing with it, so a reset of one domain alone also empties the command queue, the MAC FIFO and the keystream buffer and aborts any packet. The effects of a reset of one domain alone:
 
 - The packet is aborted. Every DAC lane reads zero from at most 8 clk_tx cycles after the reset is asserted until the next packet's samples, and DONE is not set for it. Events that happen while hresetn is asserted are lost.
-- mac_tready and sts_tready are low while either domain is in reset, as seen in the hclk domain, and no AHB queued write enters the queue then. They fall in the first cycle of hresetn, but only 2 or 3 hclk cycles after tx_resetn is asserted. Words accepted in that window belong to the aborted packet and are lost with it. TX_UP and the tready outputs rise 2 or 3 hclk cycles after the clk_tx domain leaves reset.
-- tx_resetn clears BUSY, KS_WORDS, KS_COMPLETE, TILES_READY and COEF_VALID, and sets TX_RESET. The power controller starts in DOWN with pwr_tx_req low, waits for pwr_tx_good to fall and then rests in OFF. It powers up again only on a new PWR write, and the offsets and coefficients must then be written again.
+- mac_tready and sts_tready are low while either domain is in reset, as seen in the hclk domain, and no AHB queued write enters the queue then. They fall in the first cycle of hresetn, but only 2 or 3 hclk cycles after tx_resetn is asserted. Words accepted in that window belong to the aborted packet and are lost with it. Queued writes that complete in that window are emptied with the queue (a START among them sets neither DONE nor REFUSED, and BUSY falls with the reset), while a queued write still in its wait state then waits until TX_UP rises and enters the queue afterwards. TX_UP and the tready outputs rise 2 or 3 hclk cycles after the clk_tx domain leaves reset.
+- tx_resetn clears BUSY, KS_WORDS, KS_COMPLETE, TILES_READY and COEF_VALID, and sets TX_RESET. The power controller starts in DOWN with pwr_tx_req low, waits for the response bound and for pwr_tx_good to fall (see Power sequence), and then rests in OFF. It powers up again only on a new PWR write, and the offsets and coefficients must then be written again.
 - If a stream packet was being taken when tx_resetn came, the rest of that packet is discarded after the reset, up to and including its tlast, before a new packet is taken. hresetn clears this in-packet state of each stream, so a stream packet cut by hresetn must be dropped by its source, which shares hresetn. Words that it sends after hresetn start a new packet (for the keystream, a new keystream, whose tlast sets KS_COMPLETE).
 - hresetn leaves the tiles powered and the power controller in its state, and clears COEF_VALID although the tiles keep their coefficients.
 

@@ -34,7 +34,7 @@ The AHB and stream agents change their inputs at a falling edge of hclk and read
 
 Each reset is applied at its minimum length, 8 hclk cycles for hresetn and 32 clk_tx cycles for tx_resetn. hresetn changes at a falling edge of hclk. tx_resetn is asserted at any time and released at a falling edge of clk_tx. The stream sources share hresetn and drop the rest of a begun packet with it, but hold their word valid through tx_resetn. After either reset the bench counts every stream packet with a word accepted before the reset as lost, and the next packet uses the first one sent after it.
 
-No port shows a tile clock that stays open, but the idle power depends on it. The probe therefore reads each tile's gate enable (tile_clock_enable) from inside the design, together with the writes that reach the tile (tile_cfg_valid), the packet state (packet_open) and the power controller's ON state (tiles_ready). It holds the gates to a bound of five clk_tx cycles, the one that the interface specification gives for a write. In ON, a tile's gate must be open from two cycles before each write reaches the tile until the bound after it, and in every cycle that follows one with a packet open. In every other cycle of ON it must be closed, once the bound has passed since the tile's last write and since the packet closed. The cycles from the assertion of either reset until 16 cycles after its release are not judged, because a reset can drop a write whose clock has already opened. A probe error counts as a bench error.
+No port shows a tile clock that stays open, but the idle power depends on it. The probe therefore reads each tile's gate enable (tile_clock_enable) from inside the design, together with the writes that reach the tile (tile_cfg_valid), the packet state (packet_open) and the power controller's ON state (tiles_ready). It holds the gates to a bound of five clk_tx cycles, the one that the interface specification gives for a write. In ON, a tile's gate must be open from two cycles before each write reaches the tile until the bound after it, and in every cycle that follows one with a packet open. In every other cycle of ON it must be closed, once the bound has passed since the tile's last write and since the packet closed. The cycles from the assertion of either reset until 16 cycles after its release are not judged, because a reset can drop a write whose clock has already opened, and neither are the two cycles before the tiles leave ON, in which a write that is then dropped may have opened its clock. A probe error counts as a bench error.
 
 The bench checks irq against IRQ_STATUS and IRQ_ENABLE wherever it reads IRQ_STATUS, and it checks the set of events after every packet, reset and power change. A run stops after 25 errors. A watchdog ends every run that outlives its time limit. The last line of a run is BENCH PASS, or BENCH FAIL followed by an $error.
 
@@ -70,7 +70,7 @@ Runs
      - R1, R2, R9
      -
    * - test=packets
-     - A locked write and a COEF write directly behind an accepted START, locked, OFFSET, COEF and START writes while BUSY refused with every value unchanged and the waveform checked, back-to-back packets with delays 31, 0, alternating and mixed. A START written first after hresetn waits at the head of the queue for the drain of the cut packet, and of the ten PWR writes behind it the first seven take one wait state and a later one finds the queue full.
+     - A locked write and a COEF write directly behind an accepted START, locked, OFFSET, COEF and START writes while BUSY refused with every value unchanged and the waveform checked, back-to-back packets with delays 31, 0, alternating and mixed. A START written first after hresetn waits at the head of the queue for the drain of the cut packet, and of the ten PWR writes behind it the first seven take one wait state and a later one finds the queue full. The bench does not check that exactly the ninth is the first to wait.
      - R12, S6
      - TS_FIRST advancing, DONE at the drain cycle
    * - test=streams
@@ -90,7 +90,7 @@ Runs
      - R4
      -
    * - test=power
-     - OFF during a packet (pwr_tx_req falls only after the drain), START behind OFF (REFUSED, no stream data used, the same streams used after power-up), down then up one write apart (R5), PWR_TIMEOUT at 2051 cycles up and down, pwr_tx_good lost during a packet (PWR_LOST, DAC zero, OFF). Test mode after that forces pwr_tx_req, and with the rail up and the clamps open the DAC ports stay zero while the tiles hold the lost packet's samples. Then tx_resetn with the tiles on, coefficients written just before a power-down and a COEF write directly behind it (OKAY, dropped, the next PWR write served), and OFF during UP.
+     - OFF during a packet (pwr_tx_req falls only after the drain), START behind OFF (REFUSED, no stream data used, the same streams used after power-up), down then up one write apart (R5), PWR_TIMEOUT at 2051 cycles up and down, pwr_tx_good lost during a packet (PWR_LOST, DAC zero, OFF). Test mode after that forces pwr_tx_req, and with the rail up and the clamps open the DAC ports stay zero while the tiles hold the lost packet's samples. Then tx_resetn with the tiles on, coefficients written just before a power-down and a COEF write directly behind it (OKAY, dropped, the next PWR write served), and OFF during UP (pwr_tx_req high until pwr_tx_good rises, TILES_OFF once it has fallen). After every tx_resetn the bench requires TILES_OFF no sooner than 2048 cycles after the release.
      - R5, R8, S1, S3
      - PWR_READY timing after the 16 reset and 8 release cycles
    * - test=resets,seed=2
@@ -109,6 +109,22 @@ Runs
      - From release 1.1 (see Chain enables). CHAINS reset value and field, writes refused directly behind START and while BUSY, each chain out alone, chains 0, 2, 5 and 7 out, every chain out with both streams used, chain 2 reloaded while out. Chain 0 out in a packet cut by hresetn and in a packet in which the rail is lost and restored, then back in. CHAINS after hresetn (0xFF) and tx_resetn (kept).
      - E1, E6
      - random upper bits in every CHAINS write
+   * - test=handshake
+     - From release 3.1, with a four-phase PMIC model that finishes every cycle that it begins and counts an error when pwr_tx_req falls before pwr_tx_good has risen (but during tx_resetn) or rises while pwr_tx_good is high. PWR 0 written 0 to 7 hclk cycles after PWR 1 with the PMIC answering in 150 to 450 cycles: pwr_tx_req stays high until pwr_tx_good rises, and TILES_OFF and PWR_OFF come only once it has fallen. tx_resetn of 32 to 48 cycles, 20 to 120 cycles into a power-up that the PMIC answers in 500 to 700 cycles, with and without PWR 1 written after the release: TILES_OFF no sooner than 2048 cycles after the release, and pwr_tx_req rising again only with pwr_tx_good low. tx_resetn with a PMIC that takes the rail down after its bound (PWR_TIMEOUT 2051 cycles after the release).
+     - S1
+     - bad cases handshake_request_withdrawn and handshake_reset_unsettled
+   * - test=coef_status
+     - From release 3.1. STATUS read in every transfer, back to back, across every kind of fall of TILES_READY with every chain loaded: PWR 0 with the tiles idle and during a packet, the rail lost idle and during a packet, and tx_resetn. COEF_VALID must read 0 in the first read that shows TILES_READY at 0.
+     -
+     - bad case coef_status_unmasked
+   * - test=lost_write
+     - From release 3.1. The rail is lost 4 clk_tx cycles and 50 ps after the data phase of the last of an OFFSET and six COEF writes to one chain, moved by -600 to 1400 ps from round to round. No assertion may fail, PWR_LOST and PWR_OFF follow, and each round ends with a power-up, a reload of the chain and a packet checked in every sample.
+     -
+     - bad case lost_write_issued
+   * - test=drain_write
+     - From release 3.1. hresetn for 8 hclk cycles cuts a packet, and 0 to 5 hclk cycles after its release an OFFSET and 336 COEF writes to one chain follow back to back, in 48 rounds (12 in the sign-off's run). Every write is accepted, the DAC lanes stay zero through the drain, no assertion fails, and the next packet is exact.
+     -
+     - bad case drain_write_assertion
 
 A run takes 1 to 5 s in Verilator, except test=sts, whose keystream of 258 words alone takes about 13 s. The sign-off's bench checks measured 28.1 s for all twelve at the top and 25.6 s at the tile in the clean run of release 1.0, against the 40 s that the sign-off budgets for the runs together. An earlier run of the top's bench check with ``-j 4`` measured 45 s, which the sign-off reported as a note. Every run, with the probe, also passes in the four-state simulator. ``make bench`` builds the bench with the probe into build/bench/ and runs every entry, ``make bench-one TEST=NAME`` runs one, and ``make bench-one RUN=test=resets,seed=2`` runs an entry with more plusargs. ``+verbose`` prints the start of every packet and sweep step.
 
@@ -145,7 +161,7 @@ Three bad cases in tests/cases are sed edits of the RTL, which ``make bench-bad`
      - the broadcast registers of a chain that is out follow the chips
      - fails on chain 0 in the packet after each case above, with ``chains, chain 0 back in after the abort: dac0 has 13 mismatching cycles`` and ``chains, chain 0 back in after the restored rail: dac0 has 18 mismatching cycles``, nonzero from TS_FIRST+3. Seeds 1 to 4 fail in both places.
 
-The sign-off's configuration of the top (designs/tse_top.json) has twelve runs, the most that it takes. From release 1.1 it drops test=resets,seed=2 and adds test=chains, while ``make bench`` still runs all thirteen. From release 2.1 an entry can name several tests joined by +, each starting from a fresh reset of both domains, so test=drain shares the entry test=chains+drain and test=ks_irq the entry test=ahb+ks_irq.
+The sign-off's configuration of the top (designs/tse_top.json) has twelve runs, the most that it takes. From release 1.1 it drops test=resets,seed=2 and adds test=chains, while ``make bench`` runs test=resets,seed=2 as well. From release 2.1 an entry can name several tests joined by +, each starting from a fresh reset of both domains, so test=drain shares the entry test=chains+drain and test=ks_irq the entry test=ahb+ks_irq. From release 3.1 test=handshake, test=coef_status and test=lost_write share the entry of test=power, and test=drain_write, with 12 rounds, that of test=chains+drain, while ``make bench`` runs them as entries of their own, seventeen in all.
 
 Reset across a START's crossing
 -------------------------------
@@ -166,14 +182,12 @@ Readings of the specification
 
 The bench takes these readings where the interface specification leaves room:
 
-- The COEF address 0x8000 + 0x800c + 0x20p + 4j is read as 0x8000 + 0x800 x c + 0x20 x p + 4 x j.
 - The START condition on KS_WORDS uses SEGMENTS above 4 as 4.
 - A tlast accepted one cycle before the START address phase counts.
 - hresetn counts as asserted at the first hclk edge that samples it low, for the eight-cycle bound on the DAC lanes.
 - A stream master shares hresetn and starts a new packet after it. After tx_resetn it goes on with the packet it had begun.
 - OFFSET, COEF and START writes made while TX_UP is 0 are only checked for their ERROR, whether or not wait states come first.
 - The latency of the PWR_TIMEOUT event at the ports is checked between 2051 and 2108 cycles, since the specification gives no bound for its crossing to hclk.
-- A START waiting at the head of the command queue counts as one of its eight entries. The bench therefore requires one wait state for the first seven queued writes behind it and more for at least one of the next three.
 - TILES_READY still reads 1 in the address phase directly behind a PWR write of 0, so a COEF write there gets OKAY.
 - Every DAC lane reads zero outside a packet also in test mode with scan_en at 0.
 

@@ -147,7 +147,8 @@ check-scan-bad: check-netlists $(CHECK_CELLS)
 
 # isolation and reset in four states
 
-ISOLATION_JUDGE_NS := 200
+# the window opens once the power controller rests in OFF, 2048 clk_tx cycles after tx_resetn
+ISOLATION_JUDGE_NS := 1500
 ISOLATION_RTL_EXEMPT := '^(u_tile[0-7]|tile_samples|tile_scan_out)(\[|$$)'
 
 # tiles off, then the entry into shift: $(call isolation,DESIGN,RUN,OUT,SIMULATOR FLAGS)

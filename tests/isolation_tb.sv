@@ -194,7 +194,7 @@ module isolation_tb;
         tx_resetn = 1'b1;
       end
     join
-    wait_status(ST_TILES_OFF, 400);
+    wait_status(ST_TILES_OFF, 800);
     if ($realtime >= judge_ns) fail("the tiles were not off before the window opened");
     while ($realtime < judge_ns) @(negedge hclk);
 

@@ -3,7 +3,17 @@ Augershell-TSE integration notes
 
 tse_top is delivered as one hard block of 668.304 x 133.92 um, and its two-row derivative tse_top_two_row as one of 331.344 x 217.08 um (section Two-row top), the same design in another outline. The eight FIR tiles (tse_tile, u_tile0 to u_tile7) and the four keystream SRAMs (u_sts_ram0 to u_sts_ram3) are placed inside it and are not seen by the chip. The block takes three supplies: VDD_AO for the always-on logic and the SRAMs, VDD_TX for the tiles, which the PMIC switches off between ranging sessions, and a VSS common to both. Every signal pin of tse_top is on M5 on the north or the south edge, and the supply pins are M9 straps over the whole block. The ports, registers, power sequence and resets are specified in the interface specification, and the floorplan, clocks and power grid are derived in the plan.
 
-The figures below come from the clean run of release 2.0 (``make signoff`` on a fresh clone of commit f95496b, recorded in the run record Clean run of release 2.0), which gave SIGNOFF PASS at both levels and passed every project check, except those of the sections on releases 2.1 and 3.0 and on the two-row top, which name their runs. The outline, the placements and every pin position are those of the final layouts of both levels, and release 2.1 keeps them. Each table names the check that gave its figures.
+The figures below come from the clean run of release 2.0 (``make signoff`` on a fresh clone of commit f95496b, recorded in the run record Clean run of release 2.0), which gave SIGNOFF PASS at both levels and passed every project check, except those of the sections on releases 2.1, 3.0 and 3.1 and on the two-row top, which name their runs. The outline, the placements and every pin position are those of the final layouts of both levels, and release 2.1 keeps them. Each table names the check that gave its figures.
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 repairs the power controller, STATUS.COEF_VALID and a tile write at a loss of the rail, and both tops are laid out again from the repaired RTL. Outlines, ports, pins and pin order, supplies, bumps, timing modes, port budgets and exceptions are those of release 3.0, and so is the tile.
+
+- The PMIC sees a four-phase handshake in every case: a PWR write of 0 that reaches the controller before pwr_tx_good has risen takes effect once it has, and pwr_tx_req then falls.
+- After tx_resetn the controller reaches OFF only once 2048 clk_tx cycles have passed since the release and pwr_tx_good is low, so STATUS.TILES_OFF and PWR_OFF come at least 1.37 us after the release, also at power-on. Firmware that waits for TILES_OFF before its first PWR write needs no change, and a PWR write of 1 made earlier is served once OFF is reached.
+- COEF_VALID reads 0 in every read that shows TILES_READY at 0.
+- The power controller has one more register, a scan flop in clk_tx chain 33, which now holds 1,346 flops (chain 32 1,345), in both outlines, so the test patterns must be generated again.
 
 Changes in release 3.0
 ----------------------

@@ -187,13 +187,13 @@ The bench takes these readings where the interface specification leaves room:
 - hresetn counts as asserted at the first hclk edge that samples it low, for the eight-cycle bound on the DAC lanes.
 - A stream master shares hresetn and starts a new packet after it. After tx_resetn it goes on with the packet it had begun.
 - OFFSET, COEF and START writes made while TX_UP is 0 are only checked for their ERROR, whether or not wait states come first.
-- The latency of the PWR_TIMEOUT event at the ports is checked between 2051 and 2108 cycles, since the specification gives no bound for its crossing to hclk.
 - TILES_READY still reads 1 in the address phase directly behind a PWR write of 0, so a COEF write there gets OKAY.
 - Every DAC lane reads zero outside a packet also in test mode with scan_en at 0.
 
 Not covered
 -----------
 
+- No test checks to the cycle the specification's bound on the crossing of clk_tx events to IRQ_STATUS (2 clk_tx cycles plus 5 hclk cycles). The latency of PWR_TIMEOUT at the ports is checked between 2051 and 2108 cycles, a window that takes in the bench's polling of irq.
 - Four-state behaviour: isolation with tile outputs unknown, and no control output unknown after reset, need the four-state simulator.
 - Scan: shift through every chain and the passage from tiles_off to shift (R8) need gate-level scan runs. The bench only checks that test_mode forces pwr_tx_req high and that the DAC ports stay zero while it opens the clamps with no packet running.
 - Keystream words 258 to 1023 are stored but never sent, so rows 2 to 255 of the second keystream SRAM and all of the third and fourth are read by no run. Word 512 is first used by STS pulse 32,768, about 525 us into the STS at 8 chips a pulse, and would add about 26 s to the runs.

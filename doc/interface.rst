@@ -414,7 +414,7 @@ The PMIC's response bound is 2048 clk_tx cycles in each direction. If pwr_tx_goo
 
 A PWR write sets the requested level when it leaves the queue, so later queued writes do not wait for the drain, and hresetn keeps the level. An ON request during DOWN is served once OFF is reached, an OFF request during UP once pwr_tx_good has risen, and an OFF request during RESET or RELEASE once ON is reached. PWR_READY and PWR_OFF are set at every entry to ON and OFF, the first OFF after tx_resetn included. An OFF command while a packet, or the drain after an aborted packet, runs waits until it has drained. A START behind an OFF command is refused as described above, so a start and a power-down never act in the same cycle: whichever was written first is served first.
 
-A tile clock also runs for every OFFSET or COEF write to its chain, from two cycles before the write reaches the tile until five cycles after it. Writes to one chain reach it every second cycle, and a write to another chain follows three cycles later. A write is dropped if it reaches the clk_tx domain while the controller is not in ON, or if the controller leaves ON before the write reaches its tile.
+A tile clock also runs for every OFFSET or COEF write to its chain, from two cycles before the write reaches the tile until five cycles after it. Writes to one chain reach it every second cycle, and a write to another chain follows three cycles later. A write is dropped if it reaches the clk_tx domain while the controller is not in ON, or if the controller leaves ON before the write reaches its tile, in which case its tile clock may already have run for up to two cycles.
 
 Resets
 ------

@@ -5,14 +5,13 @@
 # those budgets again from the clock edge plus the mean arrival, and time
 # every path with the full derates. Source this file before the constraints.
 
-# port delays that name a reference pin, as the constraints set them
+# Every port delay in the order set, so that a later one that replaces a
+# budget still does so when they are set again.
 set ::reference_delays {}
 foreach command {set_input_delay set_output_delay} {
   rename $command reference_$command
   proc $command {args} [string map [list COMMAND $command] {
-    if {"-reference_pin" in $args} {
-      lappend ::reference_delays [list COMMAND $args]
-    }
+    lappend ::reference_delays [list COMMAND $args]
     reference_COMMAND {*}$args
   }]
 }
@@ -38,11 +37,16 @@ proc mean_arrival {clock corner} {
   expr {$total / $count}
 }
 
-# the recorded port delays again, from the clock edge plus the mean arrival
+# the recorded port delays again, those with a reference pin from the clock
+# edge plus the mean arrival
 proc port_delays_from_mean {{corner ""}} {
   set means {}
   foreach entry $::reference_delays {
     lassign $entry command arguments
+    if {"-reference_pin" ni $arguments} {
+      reference_$command {*}$arguments
+      continue
+    }
     set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
     if {![dict exists $means $clock]} {
       dict set means $clock [mean_arrival $clock $corner]

@@ -808,5 +808,45 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      -
      -
      -
+   * - layouts of both tops from the repaired RTL of release 3.1, with the flow and flat-timing checks in their new form
+     - top and two-row top
+     - GDS; check-flow and check-flat-timing pass on both (two-row +5.9 ps, hresetn to sts_tready)
+     - +38.0, +2.3
+     - 0
+     - +3.7, +8.7
+     - 0
+     - 0
+     - 89,499, 71,928
+     - ``repairs_3.1.rst``
+   * - clean run of 0102f83, make signoff THREADS=8 RECORD=--record
+     - tile, top and two-row top
+     - sign-off of all three with the figures written to the record, SIGNOFF PASS (27, 29 and 29 passed); every project check and bad input as it must; exit 2 in 137 minutes on check-flow-bad, which passed on this build from bf0cd2a with ci-flow and the flat-timing checks; every final DEF, netlist, SPEF, LEF and Liberty view equal to the working build's
+     - +35.4, +38.0, +2.3
+     - 0
+     - +8.9, +3.7, +8.7
+     - 0
+     - 0
+     - 5,777.9, 89,499, 71,928
+     - ``clean_run_3.1.rst``
+   * - CI of cdfdad2
+     - tile, top and two-row top
+     - CI, FAIL (4 passed, 1 failed: ci-flow, check-flow-bad)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI of bf0cd2a
+     - tile, top and two-row top
+     - CI, PASS (5 passed, 0 failed, 41 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0, in ``clean_run_2.1_signoff.txt``, ``clean_run_2.1_checks.txt`` and ``release_2.1.txt`` for those of release 2.1, and in ``clean_run_3.0_signoff.txt``, ``clean_run_3.0_checks.txt`` and ``release_3.0.txt`` for those of release 3.0 (with ``clean_run_3.0_1038ea7_signoff.txt`` and ``clean_run_3.0_1038ea7_checks.txt`` for its earlier clean run of 1038ea7). The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0, in ``clean_run_2.1_signoff.txt``, ``clean_run_2.1_checks.txt`` and ``release_2.1.txt`` for those of release 2.1, in ``clean_run_3.0_signoff.txt``, ``clean_run_3.0_checks.txt`` and ``release_3.0.txt`` for those of release 3.0 (with ``clean_run_3.0_1038ea7_signoff.txt`` and ``clean_run_3.0_1038ea7_checks.txt`` for its earlier clean run of 1038ea7), and in ``clean_run_3.1_signoff.txt`` and ``clean_run_3.1_checks.txt`` for the clean run of release 3.1. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.

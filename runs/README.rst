@@ -848,5 +848,15 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      -
      -
      -
+   * - release runs from b9d18a9 on the clean run's build
+     - tile, top and two-row top
+     - signoff --release, SIGNOFF PASS (28, 30 and 30 passed, record compared)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_3.1.rst``
 
-The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0, in ``clean_run_2.1_signoff.txt``, ``clean_run_2.1_checks.txt`` and ``release_2.1.txt`` for those of release 2.1, in ``clean_run_3.0_signoff.txt``, ``clean_run_3.0_checks.txt`` and ``release_3.0.txt`` for those of release 3.0 (with ``clean_run_3.0_1038ea7_signoff.txt`` and ``clean_run_3.0_1038ea7_checks.txt`` for its earlier clean run of 1038ea7), and in ``clean_run_3.1_signoff.txt`` and ``clean_run_3.1_checks.txt`` for the clean run of release 3.1. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.
+The sign-off's own figures of each level's last run are kept in ``signoff.csv``, which ``signoff run --record`` writes, and short excerpts of the reports are in ``signoff_tse_tile.txt`` and ``signoff_tse_top.txt`` for the runs before release 1.0, in ``clean_run_tse_tile.txt``, ``clean_run_tse_top.txt``, ``clean_run_checks.txt`` (the project checks) and ``release_1.0.txt`` for the clean run and the release runs of release 1.0, in ``clean_run_1.1_tse_top_eco.txt``, ``clean_run_1.1_checks.txt`` and ``release_1.1.txt`` for those of release 1.1, in ``clean_run_2.0_signoff.txt``, ``clean_run_2.0_checks.txt`` and ``release_2.0.txt`` for those of release 2.0, in ``clean_run_2.1_signoff.txt``, ``clean_run_2.1_checks.txt`` and ``release_2.1.txt`` for those of release 2.1, in ``clean_run_3.0_signoff.txt``, ``clean_run_3.0_checks.txt`` and ``release_3.0.txt`` for those of release 3.0 (with ``clean_run_3.0_1038ea7_signoff.txt`` and ``clean_run_3.0_1038ea7_checks.txt`` for its earlier clean run of 1038ea7), and in ``clean_run_3.1_signoff.txt``, ``clean_run_3.1_checks.txt`` and ``release_3.1.txt`` for those of release 3.1. The power breakdowns before and after release 2.0's change are ``power_analysis_1.1.txt`` and ``power_analysis_2.0.txt``.

@@ -106,4 +106,4 @@ Project checks
      - pass, 1,824 of 1,824 outputs isolated
      - pass, both rows
 
-What was not run: the release runs (``signoff run --release``) and a second clean run from bf0cd2a.
+The release runs were made from b9d18a9 on this build once runs/signoff.csv held this run's figures, and passed with the record compared (release record of 3.1). No second clean run was made from bf0cd2a.

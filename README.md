@@ -27,7 +27,15 @@ SIGNOFF PASS tse_top_two_row: 29 passed; not applicable: frozen, antenna, rebuil
 
 The tile's inputs are those of release 3.0, and its sign-off gives release 3.0's setup and hold slack, cell area, wire length and cell count exactly. Its sign-off power falls from 5.57 to 5.38 mW because the sign-off averages the workload run from its start, which the power controller's wait after tx_resetn makes 1,365 ns longer: the tile's energy in the run is the same 215.8 nJ. tse_top's falls from 61.50 to 59.87 mW for the same reason, with 2,401 nJ in the run against 2,383 nJ.
 
-No release run (`signoff run --release`) and no second clean run were made for release 3.1. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on bf0cd2a (5 passed, 0 failed, 41 minutes); on cdfdad2 before it, ci-flow failed on the same check-flow-bad step.
+The release runs were made from b9d18a9, which adds the record and these documents to bf0cd2a, on the clean run's build ([runs/release_3.1.rst](runs/release_3.1.rst)):
+
+```
+signoff run signoff/tse_tile.toml --release          SIGNOFF PASS tse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+signoff run signoff/tse_top.toml --release           SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+signoff run signoff/tse_top_two_row.toml --release   SIGNOFF PASS tse_top_two_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+Each compared its figures with the record (21, 22 and 22 items passed). No second clean run was made from bf0cd2a. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on bf0cd2a (5 passed, 0 failed, 41 minutes); on cdfdad2 before it, ci-flow failed on the same check-flow-bad step. `signoff lock` passes.
 
 ## Release 3.0
 
@@ -135,7 +143,7 @@ Closed in release 3.1:
 - The four-phase PMIC handshake, also for a power-up cancelled before the answer and for tx_resetn before it (review S1 extended), COEF_VALID with the fall of TILES_READY, a tile write at a rail loss, and the drain assertion, each with a test that fails on the release 3.0 RTL, and the interface specification, the integration notes and the review table written for the repaired design.
 - The flat-timing and flow checks with the full derates on every path and the port budgets from the mean arrival at each corner; both pass on both tops, and their bad input reference_clock_ocv fails as it must.
 - Sixteen points of the interface specification that a reader had to guess, and one false statement (the synchronizers that hresetn does not clear).
-- The clean run of release 3.1 from 0102f83, with SIGNOFF PASS on all three levels and every project check on both tops; its one failed step, check-flow-bad, passed on its build from bf0cd2a ([runs/clean_run_3.1.rst](runs/clean_run_3.1.rst)).
+- The clean run of release 3.1 from 0102f83, with SIGNOFF PASS on all three levels and every project check on both tops; its one failed step, check-flow-bad, passed on its build from bf0cd2a ([runs/clean_run_3.1.rst](runs/clean_run_3.1.rst)). The release runs from b9d18a9 on that build passed with the record compared ([runs/release_3.1.rst](runs/release_3.1.rst)).
 
 Closed in release 3.0:
 

@@ -7,11 +7,11 @@
 
 # Every port delay in the order set, so that a later one that replaces a
 # budget still does so when they are set again.
-set ::reference_delays {}
+set ::port_delays {}
 foreach command {set_input_delay set_output_delay} {
   rename $command reference_$command
   proc $command {args} [string map [list COMMAND $command] {
-    lappend ::reference_delays [list COMMAND $args]
+    lappend ::port_delays [list COMMAND $args]
     reference_COMMAND {*}$args
   }]
 }
@@ -41,7 +41,7 @@ proc mean_arrival {clock corner} {
 # edge plus the mean arrival
 proc port_delays_from_mean {{corner ""}} {
   set means {}
-  foreach entry $::reference_delays {
+  foreach entry $::port_delays {
     lassign $entry command arguments
     if {"-reference_pin" ni $arguments} {
       reference_$command {*}$arguments

@@ -3,7 +3,7 @@
 # than the derates allow, which every path through them must count.
 set block [ord::get_db_block]
 set pins {}
-foreach entry $::reference_delays {
+foreach entry $::port_delays {
   set arguments [lindex $entry 1]
   if {"-reference_pin" ni $arguments} continue
   dict set pins [get_full_name [lindex $arguments [lsearch -exact $arguments -reference_pin]+1]] 1

@@ -818,6 +818,16 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      - 0
      - 89,499, 71,928
      - ``repairs_3.1.rst``
+   * - sign-off runs on the working build before the clean run (tops without the bench; tile with the record compared; tops and tile with --record)
+     - tile, top and two-row top
+     - tops 23 passed, levels and goals failed; tile record failed (bench times, power 5.382 mW); tops with --record levels failed, power without the tiles; tile with --record SIGNOFF PASS
+     - +35.4, +38.0, +2.3
+     - 0
+     - +8.9, +3.7, +8.7
+     - 0
+     - 0
+     - 5,777.9, 89,499, 71,928
+     - ``repairs_3.1.rst``
    * - clean run of 0102f83, make signoff THREADS=8 RECORD=--record
      - tile, top and two-row top
      - sign-off of all three with the figures written to the record, SIGNOFF PASS (27, 29 and 29 passed); every project check and bad input as it must; exit 2 in 137 minutes on check-flow-bad, which passed on this build from bf0cd2a with ci-flow and the flat-timing checks; every final DEF, netlist, SPEF, LEF and Liberty view equal to the working build's

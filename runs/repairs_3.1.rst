@@ -127,6 +127,30 @@ The release 3.0 figures are those of its clean run, and the release 3.1 figures 
 
 The two-row top's hresetn path kept +21.4 ps at the sign-off in release 3.0's layout and keeps +2.3 ps in this one. The sign-off reads +2.3 ps, the flow check +5.9 ps and the flat-timing check +5.9 ps. No attempt was made to win it back, because every check passes.
 
+Sign-off runs before the clean run
+----------------------------------
+
+On the working build, before the clean run, each run with an --out or the default folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - what it decided
+   * - both tops, every check but bench, coverage, mutants, gatesim and record
+     - 23 passed; levels failed (no run of the tile had judged its GDS in that build) and goals (no bench figures)
+     - the new layouts pass drc, lvs, slack, ir, clocks and electrical (two-row setup +2.3 ps)
+   * - tile, record compared
+     - 27 passed; record failed on the bench's times (+1,365 ns) and power (5.382 against 5.570 mW)
+     - the tile's record must be written again although its layout is unchanged
+   * - both tops with --record, before a tile run had passed
+     - 28 passed; levels failed, and power left the tiles out (16.81 and 17.14 mW)
+     - the tops' record must come from a run in which the tile's sign-off passes first, so the clean run wrote it
+   * - tile with --record
+     - SIGNOFF PASS, 27 passed
+     - the tile signs off on this bench
+
 Not run or not checked
 ----------------------
 

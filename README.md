@@ -17,7 +17,7 @@ Release 3.1 repairs four faults that release 3.0 showed at the ports of tse_top 
 - The flat-timing check and the flow check time every path with the full 5% derates, and give the port budgets from the mean clock arrival at each corner, as the sign-off counts them. Release 3.0's checks took the derates off every clock cell from each clock's port to the ports' reference register, and so off the register paths through them.
 - The interface specification settles sixteen points that a reader had to guess, among them the COEF address, START with GO at 0, the command queue's depth, OFFSET reads after hresetn, the PWR level in the queue, TX_RESET and the latency of clk_tx events to IRQ_STATUS.
 
-Release 3.1 is commit bf0cd2a, and the commits after it add only records and documents. Its layouts, hand-off views and figures come from the clean run of commit 0102f83, `make signoff THREADS=8 RECORD=--record` on a fresh clone with an empty build folder, which built the tile and both tops, wrote the hand-off of all three, ran the sign-off on each and wrote its figures to runs/signoff.csv (commit 291a124 adds them), every project check on both tops with their bad inputs, both glitch checks and the flow's checks, in 137 minutes ([runs/clean_run_3.1.rst](runs/clean_run_3.1.rst)). Every sign-off, project check and bad input passed as it must but one step of the flow's checks: check-flow-bad failed, because the flow check's new port budgets overwrote a spoiled port delay of its bad input, and so the run ended with exit 2. Commit bf0cd2a mends the check script, which no layout stage reads, and on the clean run's build the flow's checks (make ci-flow) and the flat-timing checks with their bad inputs on both tops were run again from bf0cd2a and passed, with every figure unchanged. The record check was not applicable in the clean run, because the run wrote the figures in place of comparing them.
+Release 3.1 is commit bf0cd2a. The commits after it add records and documents, and 104a13d renames a list in the check script that sets the port budgets, with the same results of check-flow, check-flow-bad and check-flat-timing-bad. Its layouts, hand-off views and figures come from the clean run of commit 0102f83, `make signoff THREADS=8 RECORD=--record` on a fresh clone with an empty build folder, which built the tile and both tops, wrote the hand-off of all three, ran the sign-off on each and wrote its figures to runs/signoff.csv (commit 291a124 adds them), every project check on both tops with their bad inputs, both glitch checks and the flow's checks, in 137 minutes ([runs/clean_run_3.1.rst](runs/clean_run_3.1.rst)). Every sign-off, project check and bad input passed as it must but one step of the flow's checks: check-flow-bad failed, because the flow check's new port budgets overwrote a spoiled port delay of its bad input, and so the run ended with exit 2. Commit bf0cd2a mends the check script, which no layout stage reads, and on the clean run's build the flow's checks (make ci-flow) and the flat-timing checks with their bad inputs on both tops were run again from bf0cd2a and passed, with every figure unchanged. The record check was not applicable in the clean run, because the run wrote the figures in place of comparing them.
 
 ```
 SIGNOFF PASS tse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

@@ -858,6 +858,16 @@ The later sign-off runs were made in a copy of the work tree without ``tb/pendin
      -
      -
      -
+   * - CI of 104a13d
+     - tile, top and two-row top
+     - CI, PASS (5 passed, 0 failed, 28 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - release runs from b9d18a9 on the clean run's build
      - tile, top and two-row top
      - signoff --release, SIGNOFF PASS (28, 30 and 30 passed, record compared)

@@ -35,7 +35,7 @@ signoff run signoff/tse_top.toml --release           SIGNOFF PASS tse_top: 30 pa
 signoff run signoff/tse_top_two_row.toml --release   SIGNOFF PASS tse_top_two_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-Each compared its figures with the record (21, 22 and 22 items passed). No second clean run was made from bf0cd2a. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on bf0cd2a (5 passed, 0 failed, 41 minutes); on cdfdad2 before it, ci-flow failed on the same check-flow-bad step. `signoff lock` passes.
+Each compared its figures with the record (21, 22 and 22 items passed). No second clean run was made from bf0cd2a. CI (`.ci/run` with CI=true and an empty HOME on a clean clone) passed on bf0cd2a (5 passed, 0 failed, 41 minutes) and on 104a13d (5 passed, 0 failed, 28 minutes); on cdfdad2 before it, ci-flow failed on the same check-flow-bad step. `signoff lock` passes.
 
 ## Release 3.0
 
